@@ -1,0 +1,437 @@
+Spantik-CPR specification
+=========================
+
+Spantik-CPR is the polarization demultiplexer and carrier phase recovery for
+one 4.25 GBd DP-QPSK subcarrier of a coherent DSP. It takes four symbols per
+polarization per cycle from the equalizer, separates the polarizations with a
+2x2 complex matrix that adapts by decision-directed LMS, estimates the carrier
+phase of each polarization by the fourth-power method, derotates, decides and
+differentially decodes, and passes 8-bit soft values and two decoded bits per
+symbol to the soft-decision FEC.
+
+The block is built as four identical hardened partitions (``cpr_lane``,
+instances ``u_lane0`` to ``u_lane3``) and a top (``spantik_cpr``). It runs at
+1.0625 GHz (941 ps) at SS, 0.63 V, 100 C in ASAP7. The sizing parameter
+``LANE_POSITIONS`` (P) is the number of symbol positions per partition. It is
+1 in this design, and every unit is written for P of 1 or 2. Throughput is 4P
+symbols per polarization per cycle.
+
+The ports and registers are in the interface specification. This document
+gives the function, the pipeline, clocks and resets, scan, floorplan and power.
+
+Number formats
+--------------
+
+All data values are two's complement. ``sat(v, m)`` clamps v to [-m, m].
+``v >>> n`` is an arithmetic right shift, which rounds towards minus infinity.
+Phase values are unsigned fractions of a full turn with 4096 steps
+(0.0879 degrees per step) and wrap modulo 4096.
+
+=================== ======= ============================================
+signal              bits    meaning
+=================== ======= ============================================
+equalizer input e   7       I or Q, range -64 to 63
+tap h               12      real or imaginary part, 512 is a gain of 1
+matrix output z     8       I or Q, range -127 to 127
+rotation factor r   12      cosine or sine times 2047, range -2047 to 2047
+derotated y         8       I or Q, range -127 to 127 (the soft value)
+decision error      9       range -254 to 254
+tap accumulator     24      the tap is bits [23:12]
+=================== ======= ============================================
+
+Function
+--------
+
+Symbol positions
+~~~~~~~~~~~~~~~~
+
+The equalizer bus carries 4P symbols per polarization per cycle. Position k is
+in bits [7k+6:7k] of ``eq_xi``, ``eq_xq``, ``eq_yi`` and ``eq_yq``; position 0
+is the earliest in time. Partition n handles positions nP to nP+P-1. In time
+order, the symbol before position 0 of a cycle is position 4P-1 of the last
+earlier cycle in which a symbol was taken.
+
+A cycle is taken when ``eq_valid`` is high, the core is out of reset and the
+control bit RUN is set. A cycle that is not taken is a bubble. A bubble adds
+nothing to the phase window or to the tap update, leaves the phase state as it
+is, and gives a cycle with ``fec_valid`` low.
+
+Polarization matrix
+~~~~~~~~~~~~~~~~~~~
+
+For each position, with inputs ex = exi + j exq and ey = eyi + j eyq and the
+four complex taps hxx, hxy, hyx and hyy::
+
+    ax = hxx * ex + hxy * ey          (complex, exact)
+    ay = hyx * ex + hyy * ey
+    zxi = sat((Re(ax) + 256) >>> 9, 127)
+    zxq = sat((Im(ax) + 256) >>> 9, 127)
+    zyi = sat((Re(ay) + 256) >>> 9, 127)
+    zyq = sat((Im(ay) + 256) >>> 9, 127)
+
+After reset the taps are hxx = hyy = 1024 + 0j and hxy = hyx = 0, a gain of
+2, so a nominal input of 45 gives 90.
+
+Fourth power
+~~~~~~~~~~~~
+
+For each position and polarization, with z = zi + j zq::
+
+    a = zi*zi - zq*zq        b = 2*zi*zq             (16 bits)
+    u = a >>> 6              v = b >>> 6             (10 bits)
+    c = u*u - v*v            d = 2*u*v               (20 bits)
+    fi = c >>> 8             fq = d >>> 8            (12 bits)
+
+The partial sum of a partition is the sum of (fi, fq) over its P positions, 14
+bits per component, for each polarization.
+
+Phase window
+~~~~~~~~~~~~
+
+For cycle t and each polarization, S(t) is the sum of the four partitions'
+partial sums, or 0 when cycle t is a bubble. The window of cycle t is::
+
+    W(t) = S(t-2) + S(t-1) + S(t) + S(t+1) + S(t+2)       (20 bits)
+
+where t counts clock cycles, bubbles included. After a core reset every
+earlier S is 0.
+
+Arctangent
+~~~~~~~~~~
+
+A QPSK point raised to the fourth power lies at 180 degrees, so the estimate
+uses the negated sum (X, Y) = (-Re W, -Im W):
+
+1. Folding. ax = |X|, ay = |Y|. If ay > ax the two are swapped and the swap
+   is noted. The signs of X and Y are noted.
+2. Normalization. Both are shifted left by the same amount, the most that
+   keeps ax below 2^20, and the top ten bits of each are kept:
+   nx = (ax << s) >> 10, ny = (ay << s) >> 10, with nx in [512, 1023] unless
+   ax is 0. When ax is 0 the window is empty and nx = ny = 0.
+3. Ratio. q = floor(256 * ny / nx), limited to 255. When nx is 0, q is 0.
+4. Table. The arctangent table of the polarization is read at address q.
+   Entry k holds round(atan((k + 0.5) / 256) * 4096 / (2 pi)) in bits [9:0],
+   a value from 0 to 511, and zero above. Call the value read g.
+5. Octant correction, modulo 4096: after a swap g becomes 1024 - g; then if
+   X < 0 it becomes 2048 - g; then if Y < 0 it becomes -g. The result is A4,
+   the angle of (X, Y).
+
+The raw estimate is p = A4 >> 2, a value from 0 to 1023 (0 to 90 degrees).
+
+Phase-jump correction
+~~~~~~~~~~~~~~~~~~~~~
+
+Each polarization keeps a phase state phi, 12 bits, cleared by a core reset.
+For a taken cycle::
+
+    d = (p - phi) mod 1024, read as a signed 10-bit value (-512 to 511)
+    phi_new = (phi + d) mod 4096
+
+phi_new is the estimate of the cycle and becomes the new phase state. For a
+bubble the state is held and nothing is produced. This is the only loop of
+the estimate, and it closes in one cycle. The state is held while the block is
+stopped, whatever the tables are doing.
+
+Rotation factor
+~~~~~~~~~~~~~~~
+
+The rotation table of the polarization is read at address phi_new[9:2]. Entry
+k holds cos and sin of the angle (4k + 1.5) * 2 pi / 4096, each as
+round(2047 * value), cos in bits [11:0] and sin in bits [27:16], zero
+elsewhere. With (c, s) read and the quadrant m = phi_new[11:10], the rotation
+factor (rc, rs), the cosine and sine of phi_new, is:
+
+== ====== ======
+m  rc     rs
+== ====== ======
+0  c      s
+1  -s     c
+2  -c     -s
+3  s      -c
+== ====== ======
+
+It is broadcast to the four partitions together with the cycle's symbols.
+
+Derotation, decision and decoding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each position and polarization, y = z * (rc - j rs) / 2048::
+
+    yi = sat((zi*rc + zq*rs + 1024) >>> 11, 127)
+    yq = sat((zq*rc - zi*rs + 1024) >>> 11, 127)
+
+(yi, yq) are the soft values. With L the decision level (register
+DECISION_LEVEL, 90 after reset), the decision is di = L if yi >= 0, else -L,
+and likewise dq. The error is (ei, eq) = (di - yi, dq - yq). The quadrant is
+0 for (yi >= 0, yq >= 0), 1 for (yi < 0, yq >= 0), 2 for (yi < 0, yq < 0) and
+3 for (yi >= 0, yq < 0).
+
+Differential decoding takes the quadrant difference m = (Q - Qprev) mod 4,
+where Qprev is the quadrant of the previous symbol in time of the same
+polarization (see Symbol positions), and gives the two bits b[1:0] = 00, 01,
+11, 10 for m = 0, 1, 2, 3 (Gray order). After a core reset Qprev of the first
+symbol is 0.
+
+Matrix update
+~~~~~~~~~~~~~
+
+One position per taken cycle is subsampled, in turn: position 0 in the first
+taken cycle after reset, then 1, and so on to 4P-1, then 0 again. Bubbles do
+not advance the turn. With the subsampled symbol's errors ex' (X) and ey' (Y),
+its rotation factors and its equalizer inputs ex and ey:
+
+1. Rotate each error back to the matrix frame, e' = e * (rc + j rs) / 2048::
+
+       ei' = (ei*rc - eq*rs) >>> 11
+       eq' = (eq*rc + ei*rs) >>> 11
+
+2. Correlate with the conjugate input, for each tap hpq (p the output and q
+   the input polarization)::
+
+       gpq = e'p * conj(eq_input)      (complex, exact)
+
+3. Accumulate, per real and imaginary part of each tap, with the step size
+   STEP (0 to 15, 6 after reset)::
+
+       acc = sat24(acc + ((g <<< 8) >>> STEP))
+
+   where sat24 clamps to the 24-bit range. The tap is acc[23:12].
+
+The update runs only while ADAPT is set. While the block is stopped, writing
+a tap register loads acc = {tap, 12'b0}. Setting RUN alone keeps the taps.
+
+Pipeline and latency
+--------------------
+
+Cycle n below is the clock edge at which a result is registered, counted from
+edge 0, at which the top's input register takes the symbol. Every partition
+port is registered at both ends.
+
+===== ========= =================================================
+edge  level     result registered
+===== ========= =================================================
+0     top       input register
+1     partition input register
+2     partition matrix products
+3     partition matrix output z
+4     partition delay-line write of z, first squaring
+5     partition second squaring
+6     partition partial sum (output port register)
+7     top       partial sums in
+8     top       sum of partitions, S(t)
+11    top       window W(t), once S(t+2) has arrived
+12    top       folding
+13    top       normalization
+14-17 top       ratio, two bits of q per cycle
+18    top       arctangent table read
+19    top       table data
+20    top       octant correction, A4
+21    top       phase-jump correction, phi
+22    top       rotation table read
+23    top       rotation factor (output port register)
+24    partition rotation factor in, delay-line read data
+25    partition derotation products
+26    partition soft values y
+27    partition decision, quadrant, error
+28    partition error out, quadrant to the next partition
+29    top       error in; quadrant link to partition 0
+29    partition previous quadrant in
+30    partition decoded bits
+31    partition soft values and bits out
+32    top       FEC output register
+30    top       subsampled error times rotation factor
+31    top       rotated error e'
+32    top       correlation products
+33    top       correlation g
+34    top       tap accumulators
+35    top       taps out
+36    partition taps in, used by the matrix from edge 37
+===== ========= =================================================
+
+The delay line writes z at edge 4 and reads it at edge 23, 19 cycles later;
+its read data is registered at edge 24 with the rotation factor.
+
+The latency from ``eq_`` to ``fec_`` is 32 cycles. The update loop closes in
+36 cycles against the limit of 40: the taps in every partition at edge t + 36
+include the error of the symbol taken at edge t. So the first symbol whose
+matrix uses that error is the one taken at edge t + 35.
+
+The quadrant link: each partition sends the registered quadrant of its last
+position (X and Y) to the next partition. Partition 0 takes partition 3's
+through one more register in the top, loaded only in taken cycles, so that
+every partition sees its predecessor's quadrant at edge 29 of its own symbol.
+
+Run and stop
+------------
+
+Clearing RUN stops the taking of new cycles. STATUS.STOPPED rises 37 cycles
+after the last taken cycle, when its tap update has reached all partitions,
+and it is low whenever RUN is set. A table or tap access while STOPPED is low
+completes with SLVERR and changes nothing. Tables are loaded only while
+stopped; their contents survive a core reset. After a core reset RUN and
+ADAPT are set, so processing resumes with the tables already loaded. At power
+up the tables hold unknown values until software stops the block and loads
+them.
+
+Clocks
+------
+
+========= ======= ======== ============================================
+clock     port    period   contents
+========= ======= ======== ============================================
+clk       clk     941 ps   everything but the AXI4-Lite slave
+axi_clk   axi_clk 1882 ps  AXI4-Lite channel handshakes and responses
+========= ======= ======== ============================================
+
+The chip divides clk by two to make axi_clk and delivers both with rising
+edges aligned at the block pins. Both are timed together as one clock family,
+so a path between them is a synchronous path with a 941 ps relation. Edges of
+clk are numbered so that axi_clk rises at the even ones.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous, active low. Each
+passes a two-flop synchronizer in its own domain and is then used
+synchronously. The internal core reset changes only at axi_clk edges, and
+reaches the top and the partitions at the same edge.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+It clears the datapath valid bits, the window, the taps, the phase state, the
+quadrant link, the counters and the register file (RUN = 1, ADAPT = 1, STEP =
+6, DECISION_LEVEL = 90, taps to their reset values). The tables keep their
+contents.
+
+Entry: let edge A be the first edge at which the synchronizer's first stage
+samples ``rst_n`` low. The AXI readys are low after the first even edge at or
+after A + 4 at the latest. A transfer accepted before that completes its
+access and returns OKAY. The core enters reset only after that access has
+finished, and no later than 16 cycles after A.
+
+Release: let edge S be the first edge at which the synchronizer's first stage
+samples ``rst_n`` high, and E the first even edge at or after S + 2. The core
+and the partitions leave reset at edge E + 2. The readys are high after edge
+E + 2 (unless the AXI side is in reset or busy), and the first cycle that can
+be taken is sampled at edge E + 3.
+
+The minimum length of ``rst_n`` low is 16 clk cycles.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+It clears only the slave's handshake state: readys, valid responses and the
+request to the core. Configuration and traffic continue. A core access that
+was already in flight completes, and its response is discarded. The readys
+stay low until the core has no access in flight. Let axi_clk edge S' be the
+first at which the AXI synchronizer's first stage samples ``axi_rst_n`` high.
+The readys are high after axi_clk edge S' + 2, or once the core access in
+flight has finished, whichever is later.
+
+The minimum length of ``axi_rst_n`` low is 8 axi_clk cycles.
+
+Modes and scan
+--------------
+
+======= ========================== ==================================
+mode    case analysis              clocks
+======= ========================== ==================================
+func    ``scan_en`` = 0            clk 941 ps, axi_clk 1882 ps
+shift   none                       both 10 ns, ``scan_en`` timed
+======= ========================== ==================================
+
+The design has full scan with clock gating. Every clock gate is an ICG cell
+behind a wrapper; its test enable is ``scan_en``, and its enable includes the
+domain's synchronous reset, so that a register behind a gate sees every
+reset. While ``scan_en`` is high the memories are deselected. Chains hold at
+most 500 flops, never mix clock domains and never end on a synchronizer's
+first stage. Each partition has its own chains (``scan_in`` and ``scan_out``
+of ``cpr_lane``), wired at the top straight to top-level scan ports. In the RTL
+the scan outputs are tied low; the flow stitches the chains by location after
+the first global placement.
+
+Memories
+--------
+
+======================= ===== ========= ==================================
+macro                   count level     use
+======================= ===== ========= ==================================
+fakeregfile_64x64       4     partition delay line, 1R1W, 19-cycle delay
+fakeram7_256x32         4     top       arctangent X and Y, rotation X and Y
+======================= ===== ========= ==================================
+
+The delay-line word holds 32 bits per position: {yq, yi, xq, xi} of z, 8 bits
+each, position 0 in bits [31:0]. At P = 1 the upper half is written as zero.
+Write and read addresses are a 6-bit counter and that counter minus 19, so the
+delay line never reads the address it writes. Both memories have only a
+typical timing view; every timing figure that depends on them is an estimate.
+The kit's behavioural model of the register file has the wrong ports, so the
+project has its own, written from the Liberty view: a write at the rising edge
+of wclk when wen_in is high, bit by bit under wmask_in; a read at the rising
+edge of rclk when ren_in is high, with rdata_out holding its value otherwise.
+
+Floorplan
+---------
+
+The four partitions sit in a 2x2 array with the top's column between the lane
+columns, in a die of about 1.5:1. ``u_lane0`` is in the south-west (R0),
+``u_lane1`` north-west (MX), ``u_lane2`` north-east (R180) and ``u_lane3``
+south-east (MY). The equalizer bus enters on the west edge, the FEC bus leaves
+on the east edge, and AXI4-Lite, scan, clocks and resets sit on the south
+edge. Port strips of 6 um along the west and east edges carry the pins on M4
+and M6 and the port registers. The lane rows are 10 um apart, a plain channel
+with repeaters only.
+
+In R0 a partition has its data pins (symbols, FEC outputs, quadrant chain) on
+its north edge, and its hub pins (taps, rotation factors, partial sums, error,
+reset, scan, clock) on its east edge. The delay-line SRAM stands against its
+outer (west) edge with its pins facing the logic, with a halo and a soft
+blockage in front of the pins.
+
+Partitions route on M1 to M6 with supply pins on M6. The top routes on M1 to
+M7 and crosses the partitions only north to south on M7. M8 and M9 carry the
+grid from the bumps. Each rail is assumed to have a bump every 50 um over the
+block, with 16 um pads.
+
+Utilization is standard cells, taps and macros over the core, without fill
+or decap, and is 56% at each level. The outline is fixed at RTL freeze from
+the routed area of the first full pass.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 3% per rail, shared as 0.75% inside a partition and
+2.25% from the bumps to the partition pins and the top's cells. Each 64x64
+register file is taken at 3 mW and each 256x32 SRAM at 2 mW, all active every
+cycle. At the top each partition is loaded with its own power from the
+sustained workload, memory included.
+
+Integration assumptions
+-----------------------
+
+- Every input is driven by BUFx4_ASAP7_75t_L and every output drives 10 fF.
+- ``eq_`` inputs arrive 425 ps after clk, and ``fec_`` outputs are needed 375
+  ps before the next clk edge. ``s_axi_`` inputs arrive 940 ps after axi_clk
+  and outputs are needed 940 ps before the next axi_clk edge.
+- axi_clk is clk divided by two, rising edges aligned at the block pins.
+- The SLVT share is at most 28% of cells at each level.
+
+Partition and scan budgets
+--------------------------
+
+Every partition port is registered at both ends, so a net between the top
+and a partition has a whole cycle, shared as 500 ps outside the partition
+and the rest inside. The partition is built and signed off with these port
+budgets:
+
+=================== ========= ========= ===================================
+ports               input     output    reference
+=================== ========= ========= ===================================
+all data ports      0-500 ps  0-500 ps  clk, 941 ps
+scan_in, scan_en    0-2000 ps           clk at 10 ns, shift mode
+scan_out                      0-2000 ps clk at 10 ns, both modes
+=================== ========= ========= ===================================
+
+Inputs are driven by BUFx4_ASAP7_75t_L and outputs drive 10 fF at both
+levels. The top's scan ports take the same scan budgets.
