@@ -137,8 +137,9 @@ Rotation factor
 
 The rotation table of the polarization is read at address phi_new[9:2]. Entry
 k holds cos and sin of the angle (4k + 1.5) * 2 pi / 4096, each as
-round(2047 * value), cos in bits [11:0] and sin in bits [27:16], zero
-elsewhere. With (c, s) read and the quadrant m = phi_new[11:10], the rotation
+round(2047 * value), as 12-bit two's complement values with cos in bits
+[11:0] and sin in bits [27:16], zero elsewhere. The datapath reads both
+fields as signed, so a table loaded with other angles works too. With (c, s) read and the quadrant m = phi_new[11:10], the rotation
 factor (rc, rs), the cosine and sine of phi_new, is:
 
 == ====== ======
@@ -177,7 +178,8 @@ Matrix update
 
 One position per taken cycle is subsampled, in turn: position 0 in the first
 taken cycle after reset, then 1, and so on to 4P-1, then 0 again. Bubbles do
-not advance the turn. With the subsampled symbol's errors ex' (X) and ey' (Y),
+not advance the turn, and it advances in every taken cycle whether or not
+ADAPT is set. With the subsampled symbol's errors ex' (X) and ey' (Y),
 its rotation factors and its equalizer inputs ex and ey:
 
 1. Rotate each error back to the matrix frame, e' = e * (rc + j rs) / 2048::
@@ -254,7 +256,9 @@ its read data is registered at edge 24 with the rotation factor.
 The latency from ``eq_`` to ``fec_`` is 32 cycles. The update loop closes in
 36 cycles against the limit of 40: the taps in every partition at edge t + 36
 include the error of the symbol taken at edge t. So the first symbol whose
-matrix uses that error is the one taken at edge t + 35.
+matrix uses that error is the one taken at edge t + 35. Because W(t)
+includes S(t + 2), the outputs of the cycles taken at edges t + 33 and
+t + 34 can already change.
 
 The quadrant link: each partition sends the registered quadrant of its last
 position (X and Y) to the next partition. Partition 0 takes partition 3's
@@ -264,9 +268,10 @@ every partition sees its predecessor's quadrant at edge 29 of its own symbol.
 Run and stop
 ------------
 
-Clearing RUN stops the taking of new cycles. STATUS.STOPPED rises 37 cycles
-after the last taken cycle, when its tap update has reached all partitions,
-and it is low whenever RUN is set. A table or tap access while STOPPED is low
+Clearing RUN stops the taking of new cycles. STATUS.STOPPED is high when
+RUN is clear and no cycle has been taken in the last 37 cycles, so it rises
+once the last taken cycle's tap update has reached all partitions. It is
+low whenever RUN is set, and a core reset counts as a cycle long ago. A table or tap access while STOPPED is low
 completes with SLVERR and changes nothing. Tables are loaded only while
 stopped; their contents survive a core reset. After a core reset RUN and
 ADAPT are set, so processing resumes with the tables already loaded. At power
