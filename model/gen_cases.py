@@ -226,15 +226,19 @@ LATENCY_POSITION = 1
 def latency_pattern():
     # Bubbles around the changed cycle keep it out of every other window, and
     # the one at cycle 100 makes cycle 300 the subsampled turn of position 1.
+    # Bubbles around the first cycle that uses the new taps keep the window's
+    # lookahead from showing the change early, so the ports show the loop.
     valid = np.ones(605, dtype=bool)
     valid[[100, LATENCY_CYCLE - 2, LATENCY_CYCLE - 1, LATENCY_CYCLE + 1, LATENCY_CYCLE + 2]] = False
+    first_use = LATENCY_CYCLE + cpr.FIRST_USE_DELAY
+    valid[[first_use - 2, first_use - 1, first_use + 1, first_use + 2]] = False
     return valid
 
 
 def latency():
     rng = np.random.default_rng(1004)
     transmitter = Transmitter()
-    regs = [(cpr.ADDR_STEP, 0), (cpr.ADDR_CONTROL, 3)]
+    regs = [(cpr.ADDR_STEP, 4), (cpr.ADDR_CONTROL, 3)]
     first = segment(latency_pattern(), transmitter, rng, phase=(15.0, -25.0), snr_db=15.0,
                     flags=FLAG_CORE_RESET, regs=regs)
     second = {key: (value.copy() if isinstance(value, np.ndarray) else value)
@@ -341,10 +345,8 @@ def check_latency(items):
     taps_differ = next((a.cycle for a, b in later if a.taps != b.taps), None)
     outputs_differ = next((a.cycle for a, b in later if (a.soft, a.bits) != (b.soft, b.bits)), None)
 
-    # The window of cycle t already holds S(t + 2), so the ports show the
-    # changed taps two cycles before the first matrix that uses them.
     expected_taps = LATENCY_CYCLE + cpr.FIRST_USE_DELAY
-    expected_outputs = expected_taps - 2
+    expected_outputs = expected_taps
     verdict = (subsampled == LATENCY_POSITION and taps_differ == expected_taps
                and outputs_differ == expected_outputs)
     print(f"  cycle {LATENCY_CYCLE} subsamples position {subsampled}; first matrix with the "
