@@ -56,8 +56,11 @@ and bits 9 + 3n to 11 + 3n the chains of partition n.
 Partition ports
 ---------------
 
-``cpr_lane`` has no parameters to override. Every port is registered inside
-the partition, and every signal from or to the top is registered in the top.
+``cpr_lane`` has no parameters to override. Every data port is registered
+inside the partition, and every signal from or to the top is registered in
+the top. ``sym_valid_in`` also enables the clock gate of the partition's
+input register, and ``scan_en`` drives the clock gates and the delay-line
+selects directly.
 
 =================== ===== ========== ===================================================
 port                dir   width      notes
@@ -65,7 +68,7 @@ port                dir   width      notes
 clk                 in    1
 rst_in              in    1          synchronous core reset from the top, active high
 scan_en             in    1
-scan_in, scan_out   in/out 3
+scan_in, scan_out   in,out 3
 sym_valid_in        in    1          the cycle is taken
 sym_xi_in ..        in    7P each    sym_xi_in, sym_xq_in, sym_yi_in, sym_yq_in
 tap_in              in    96         {hyy_q, hyy_i, hyx_q, hyx_i, hxy_q, hxy_i, hxx_q, hxx_i}
@@ -73,7 +76,7 @@ rot_in              in    48         {ry_s, ry_c, rx_s, rx_c}
 level_in            in    7          decision level
 psum_out            out   56         {y_q, y_i, x_q, x_i}, 14 bits each
 err_out             out   36P        position k in [36k+35:36k]: {eyq, eyi, exq, exi}, 9 bits each
-quad_in, quad_out   in/out 4         {y, x}, 2 bits each, last position's quadrant
+quad_in, quad_out   in,out 4         {y, x}, 2 bits each, last position's quadrant
 fec_valid_out       out   1
 fec_xi_out ..       out   8P each    fec_xi_out, fec_xq_out, fec_yi_out, fec_yq_out
 fec_xbits_out ..    out   2P each    fec_xbits_out, fec_ybits_out
@@ -84,8 +87,9 @@ the specification, counted from the edge at which the top took the cycle:
 ``sym_`` is driven by the top's input register (edge 0) and registered in the
 partition at edge 1; ``rot_in`` is driven at edge 23; ``psum_out`` at 6;
 ``err_out`` and ``quad_out`` at 28; ``fec_`` at 31; ``quad_in`` is registered
-at edge 29 (the partition's own symbol); ``tap_in`` is registered every
-cycle. Output values of bubble cycles are not specified, except that
+at edge 29 (the partition's own symbol); ``tap_in`` and ``level_in`` are
+registered every cycle and used at the next edge, by the matrix products and
+by the decision. Output values of bubble cycles are not specified, except that
 ``fec_valid_out`` is low.
 
 AXI4-Lite slave
@@ -110,7 +114,7 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
   an AXI reset until the core has no access in flight (see Resets in the
   specification).
 
-Responses: OKAY (00), SLVERR (10) for a table or tap access while STOPPED is
+Responses: OKAY (00), SLVERR (10) for a table access or a tap write while STOPPED is
 low and for a table write whose strobes are not all set, DECERR (11) for an
 address that maps to nothing. An access with SLVERR or DECERR changes nothing.
 Writes honour ``s_axi_wstrb`` byte by byte on registers. A write to a
@@ -162,6 +166,12 @@ tap write while running            SLVERR, the update loop keeps the taps
 RUN cleared and set again          STOPPED falls at once; cycles are taken again
                                    from the edge after the write takes effect
 core reset with a transfer held    the transfer completes with OKAY before reset
+core reset with half a write       the slave holds the accepted channel and takes
+                                   the other after reset; the write is performed
+                                   on the reset register file with OKAY
+STEP, ADAPT or DECISION_LEVEL      applies from a cycle within 8 cycles after the
+written while running              write is accepted; write them while stopped
+                                   where the exact boundary matters
 AXI reset with a core access       the access completes in the core; its response
                                    is discarded and the readys wait for it
 delay-line read and write          never the same address (19 apart)

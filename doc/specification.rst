@@ -102,7 +102,7 @@ Arctangent
 A QPSK point raised to the fourth power lies at 180 degrees, so the estimate
 uses the negated sum (X, Y) = (-Re W, -Im W):
 
-1. Folding. ax = |X|, ay = |Y|. If ay > ax the two are swapped and the swap
+1. Folding. ``ax = abs(X)``, ``ay = abs(Y)``. If ay > ax the two are swapped and the swap
    is noted. The signs of X and Y are noted.
 2. Normalization. Both are shifted left by the same amount, the most that
    keeps ax below 2^20, and the top ten bits of each are kept:
@@ -271,7 +271,7 @@ Run and stop
 Clearing RUN stops the taking of new cycles. STATUS.STOPPED is high when
 RUN is clear and no cycle has been taken in the last 37 cycles, so it rises
 once the last taken cycle's tap update has reached all partitions. It is
-low whenever RUN is set, and a core reset counts as a cycle long ago. A table or tap access while STOPPED is low
+low whenever RUN is set, and a core reset counts as a cycle long ago. A table access or a tap write while STOPPED is low
 completes with SLVERR and changes nothing. Tables are loaded only while
 stopped; their contents survive a core reset. After a core reset RUN and
 ADAPT are set, so processing resumes with the tables already loaded. At power
@@ -312,7 +312,10 @@ contents.
 Entry: let edge A be the first edge at which the synchronizer's first stage
 samples ``rst_n`` low. The AXI readys are low after the first even edge at or
 after A + 4 at the latest. A transfer accepted before that completes its
-access and returns OKAY. The core enters reset only after that access has
+access and returns OKAY. A write of which only the address or only the data
+has been accepted by then is held by the slave across the core reset, takes
+its other channel once the readys rise, and is performed on the reset
+register file with OKAY. The core enters reset only after that access has
 finished, and no later than 16 cycles after A.
 
 Release: let edge S be the first edge at which the synchronizer's first stage
@@ -368,7 +371,8 @@ fakeram7_256x32         4     top       arctangent X and Y, rotation X and Y
 
 The delay-line word holds 32 bits per position: {yq, yi, xq, xi} of z, 8 bits
 each, position 0 in bits [31:0]. At P = 1 the upper half is written as zero.
-Write and read addresses are a 6-bit counter and that counter minus 19, so the
+Write and read addresses are a 6-bit counter, which advances every cycle,
+bubbles included, and that counter minus 19, so the
 delay line never reads the address it writes. Both memories have only a
 typical timing view; every timing figure that depends on them is an estimate.
 The kit's behavioural model of the register file has the wrong ports, so the
@@ -379,38 +383,216 @@ edge of rclk when ren_in is high, with rdata_out holding its value otherwise.
 Floorplan
 ---------
 
-The four partitions sit in a 2x2 array with the top's column between the lane
-columns, in a die of about 1.5:1. ``u_lane0`` is in the south-west (R0),
-``u_lane1`` north-west (MX), ``u_lane2`` north-east (R180) and ``u_lane3``
-south-east (MY). The equalizer bus enters on the west edge, the FEC bus leaves
-on the east edge, and AXI4-Lite, scan, clocks and resets sit on the south
-edge. Port strips of 6 um along the west and east edges carry the pins on M4
-and M6 and the port registers. The lane rows are 10 um apart, a plain channel
-with repeaters only.
+The four partitions sit in a 2x2 array, and the top's logic with its four
+tables fills a vertical column between the lane columns, from the south edge
+to the north edge. The die is about 1.5:1. ``u_lane0`` is placed in the
+south-west (R0), ``u_lane1`` in the north-west (MX), ``u_lane2`` in the
+north-east (R180) and ``u_lane3`` in the south-east (MY). The equalizer bus
+enters on the west edge and the FEC bus leaves on the east edge. AXI4-Lite,
+scan, clocks and resets sit on the south edge under the column, with the AXI
+slave and the register file at the south end of the column by their pins. The
+estimate and update logic sits in the middle of the column, next to the
+channel.
+
+The lane rows are 10 um apart. This plain channel holds repeaters only and
+carries the symbols of all partitions from the west and their FEC data to the
+east. Port strips of 6 um run along the whole west and east edges, between
+the die edge and the partitions. The pins of ``eq_`` and ``fec_`` are spread
+along the strips on M4 and M6, the port registers sit in the strips by their
+pins, and the buses run in the strips to the channel.
 
 In R0 a partition has its data pins (symbols, FEC outputs, quadrant chain) on
 its north edge, and its hub pins (taps, rotation factors, partial sums, error,
-reset, scan, clock) on its east edge. The delay-line SRAM stands against its
-outer (west) edge with its pins facing the logic, with a halo and a soft
-blockage in front of the pins.
+reset, scan, clock) on its east edge. The mirrored placements turn these edges
+towards the channel and the column in every partition, and the order of the
+partitions around the centre keeps the quadrant chain short. The delay-line
+SRAM stands against the outer (west) edge with its pins facing the logic. A
+halo and a soft blockage in front of its pins keep the multiplier arrays away
+from them.
 
-Partitions route on M1 to M6 with supply pins on M6. The top routes on M1 to
-M7 and crosses the partitions only north to south on M7. M8 and M9 carry the
-grid from the bumps. Each rail is assumed to have a bump every 50 um over the
-block, with 16 um pads.
+Partitions route on M1 to M6 and keep M7 free, with supply pins on M6. The top
+routes on M1 to M7 and crosses the partitions only north to south on M7. M8
+and M9 carry the grid from the bumps.
 
-Utilization is standard cells, taps and macros over the core, without fill
-or decap, and is 56% at each level. The outline is fixed at RTL freeze from
-the routed area of the first full pass.
+Utilization is standard cells, taps and macros over the core, without fill or
+decap, as sign-off counts it. It is 56% in each partition, and the top's own
+cells and tables fill its column to the same 56%. The top's utilization as
+sign-off counts it includes the four partitions as macros, so it is much
+higher and is not held to 56% (see Sizes and margins). The outline is fixed at
+RTL freeze from the routed area of the first full pass and does not change
+after that, in the ECO either.
 
 Power and IR drop
 -----------------
 
-Static IR drop is at most 3% per rail, shared as 0.75% inside a partition and
-2.25% from the bumps to the partition pins and the top's cells. Each 64x64
-register file is taken at 3 mW and each 256x32 SRAM at 2 mW, all active every
-cycle. At the top each partition is loaded with its own power from the
-sustained workload, memory included.
+We assume that each rail has a bump every 50 um over the block, with 16 um
+pads. M8 and M9 carry the grid from the bumps to M7 straps in the top, which
+join the partitions' M6 supply pins. Inside a partition the grid has M1 and M2
+rails and M5 and M6 straps.
+
+Static IR drop is at most 3% per rail. Because the drops of the two levels
+add, the limit is shared as 0.75% inside a partition, from its M6 pins to its
+cells, and 2.25% from the bumps to the partition pins and the top's cells.
+
+========= ======= ====================
+level     share   at 0.70 V (typical)
+========= ======= ====================
+partition 0.75%   5.3 mV
+top       2.25%   15.8 mV
+block     3%      21 mV
+========= ======= ====================
+
+Each 64x64 register file is taken at 3 mW and each 256x32 SRAM at 2 mW, all
+active every cycle. The memories are thus taken at 20 mW together (about 29 mA
+at 0.70 V).
+The rest of the current comes from the sustained workload.
+
+Each partition is analysed alone and fed at its own M6 supply pins. At the
+top each partition is loaded with its own power from the sustained workload,
+memory included. Sign-off does this by default for a hardened block, so the
+top's configuration gives no power figure for the partitions or for their
+register files. The partition's run must take its activity from ``u_lane0``
+in the top's sustained workload and pass on the same GDS and RTL, because the
+top uses that run's figure for all four copies.
+
+The top is fed only at the bump sites. On each rail a site is placed every
+50 um, and it is given as the points on the M9 straps under its 16 um pad. A
+grid fed over all of its top straps would hide the drop along M9 between the
+bumps.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The first estimate at P = 1 takes about 0.15 um² per routed cell, with taps,
+clock tree and repair included, and the utilization of 56%.
+
+============== ========== =========== ============ ========== ========== ==========
+area           width (um) height (um) area (um²)   at 56%     macros     cells
+============== ========== =========== ============ ========== ========== ==========
+partition      84         69          5,796        3,246      234        3,012
+top column     43         148         6,364        3,564      1,404      2,160
+port strip     6          148         888
+channel        168        10          1,680
+die            223        148         33,004
+============== ========== =========== ============ ========== ========== ==========
+
+The cell area holds the 20,000 cells of a partition and the 15,000 of the top.
+The die is 1.51:1.
+
+The die width is two partitions, the column and two strips (2 x 84 + 43 +
+2 x 6 = 223 um), and the height is two partitions and the channel (2 x 69 +
+10 = 148 um). With the column, strips and channel given, the partition height
+h follows from its area A and the aspect of 1.5:1, from
+2A/h + 55 = 1.5 (2h + 10). For A = 5,796 um² this gives h = 69 um and a width
+of 84 um.
+
+The four tables are 42 um tall each and do not fit in one stack in the
+148 um column (168 um). They stand in two stacks of two, each 84 um tall.
+
+The outline is fixed at RTL freeze. The partition core is the routed area of
+the first full pass (cells, taps and the register file) over 0.56, the column
+is the top's routed area of its own cells and tables over 0.56, and the
+partition aspect is then chosen by the equation above. The strips and the
+channel keep their widths.
+
+At the top, sign-off counts the four partitions as macros. With the estimate
+above the top's utilization is (4 x 5,796 + 3,564) / 33,004, about 81%. This
+figure follows from the partition and column sizes and has no limit of its own.
+
+Pins and wires
+~~~~~~~~~~~~~~
+
+Pins are counted at the placer's spacing of two tracks, which is 96 nm on M4
+and M5 and 128 nm on M6.
+
+======================== ====== ====== ====================== ============
+pins                     P = 1  P = 2  edge                   room
+======================== ====== ====== ====================== ============
+``eq_``                  113    225    west strip, 148 um     1,541 on M4
+``fec_``                 145    289    east strip, 148 um     1,541 on M4
+AXI, scan, clock, reset  155    155    south, column, 43 um   448 on M5
+partition data pins      74     138    north in R0, 84 um     875 on M5
+partition hub pins       252    288    east in R0, 69 um      718 on M4
+======================== ====== ====== ====================== ============
+
+The channel mouth of 10 um would hold only about 104 pins on M4, fewer than
+either bus needs even at P = 1, so these pins go on the strips. Each strip
+also gives room on M6 (1,156 pins), which P = 2 does not need.
+
+The channel has 208 tracks on M4 and 156 on M6. It carries the symbols of all
+four partitions at its west mouth (116 wires at P = 1). Where it crosses the
+column it carries the symbols of ``u_lane2`` and ``u_lane3``, the FEC data of
+``u_lane0`` and ``u_lane1`` and the quadrant link, 136 wires in all.
+
+The longest net between the top and a partition runs from a port register at
+a corner of a strip to the far end of a partition on the other side of the
+column, about 290 um. From the kit's SS Liberty and the flow platform's layer
+RC, a repeated wire on M4 to M7 (BUFx6f or BUFx8) takes about 40 to 57 ps per
+100 um, so the net needs at most about 170 ps. With about 80 ps from clock to
+output of the launching flop, it uses about half of the 500 ps that the
+partition budgets give outside the partition.
+
+Latency
+~~~~~~~
+
+The update loop closes in 36 cycles against the limit of 40, so 4 cycles are
+left for registers that timing closure may add inside the loop. A register
+added on the symbol path, up to the FEC output register, also changes the port
+latency of 32 cycles, which the interface specification fixes. Registers added
+without a change of interface therefore go on the error and tap path (edges
+29 to 36). The delay line needs 19 of its 64 words, so its distance can grow
+to 63 cycles.
+
+Setup margin for the kit update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit update raises wire capacitance by 8% on M1 to M3 and by 5% on M4 to
+M7. We estimated its effect from the kit's SS Liberty (LVT) and the flow
+platform's layer RC, with the slew that each stage passes on included.
+
+=================================== =================== ============
+stage                               wire                slower by
+=================================== =================== ============
+NAND2xp5, fanout of two             2 to 10 um, M2, M3  1.6 to 4.5%
+NAND2xp5, fanout of two             20 um, M2, M3       5.5%
+NAND2x1 or INVx2, fanout of two     2 to 10 um, M2, M3  0.8 to 2.9%
+BUFx6f or BUFx8, repeated           M4 to M7            3.2 to 3.5%
+=================================== =================== ============
+
+A path of short nets therefore slows by about 3%, which is 28 ps of the
+941 ps period. The frozen flow repairs setup at SS to a slack of at least
+30 ps in every mode, with the sign-off uncertainty and OCV, so that the added
+wire capacitance alone leaves the ECO with positive slack. Utilization stays at
+56% so that the ECO has room to resize.
+
+The update also bans every AOI and OAI cell with five or more inputs and every
+inverter and buffer below x1 drive, in all Vts. In the kit these are AOI221,
+AOI222, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332 and AOI333, the
+OAI cells of the same names, INVxp33, INVxp67 and HB1xp67 to HB4xp67. We also
+count A2O1A1O1Ixp25 as banned, because it is an inverting AND-OR cell with five
+inputs. Each banned AOI or OAI cell is replaced by at least two cells, which adds a
+stage to the paths through it. The 30 ps margin does not cover that, and its cost
+depends on how many banned cells the frozen netlist holds on its critical
+paths.
+
+So before RTL freeze we run the complete update as a trial on the routed
+database of the latest full pass. The trial builds the updated kit, replaces
+the banned cells, extracts with the updated rules and repairs timing as the ECO
+will. It sizes two figures for the frozen flow:
+
+- The setup margin is the trial's worst setup loss rounded up to the next
+  10 ps, or 30 ps if that is larger.
+- The SLVT reserve is the share of cells that the trial's repair turns into
+  SLVT, rounded up to the next whole percent. The frozen design keeps its SLVT
+  share that far below the limit of 28%. Until the trial has run, the reserve
+  is 3%, so the frozen SLVT share is at most 25%.
+
+The trial also counts the instances that its repair changes besides the
+replacements, against the limit of 8%, and reports hold, because the clock
+trees slow with their wires too.
 
 Integration assumptions
 -----------------------

@@ -1,0 +1,285 @@
+Spantik-CPR design review
+=========================
+
+Spantik-CPR, the polarization demultiplexer and carrier phase recovery of one
+subcarrier, was reviewed against its requirements by readers who had no part
+in the plan. They worked concrete cases through it step by step and reported
+only faults that they could show, each with its failing case. R1 to R12 come
+from the review of the first plan, and R13 to R18 from a second reading of it.
+R19 onwards come from the review of the later changes in the specification:
+the longer arctangent pipeline and the 32-cycle port latency, the 36-cycle
+update loop, the reset timing, the stop rule, and the table and tap rules.
+
+A row stays open until its covering test or run exists and passes. A row
+whose fix was a change of document alone is closed. Bench runs are named as
+runs of the top-level testbench. Sections in parentheses are those of
+the Spantik-CPR specification.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - R1
+     - serious
+     - Noiseless QPSK at zero phase. Every s^4 lies at 180 degrees, so
+       arg(sum)/4 gives 45 degrees and (90, 90) derotates to (127, 0) with Q
+       on the threshold.
+     - The estimate is arg(-sum)/4, and the tables and the model follow
+       (Arctangent).
+     - offsets, at 0, 10 and 44 degrees, with soft values within one LSB of
+       the sent point up to a multiple of 90 degrees and every bit right
+     - open
+   * - R2
+     - serious
+     - Lane 0 is the same block as the others and paired its first symbol
+       with the quadrant of lane 3 from the same cycle, so position 0 decoded
+       at a bit error rate of 0.5. A plain delay would also take the stale
+       quadrant of a bubble.
+     - One more register on the link from partition 3 to partition 0, in the
+       top and loaded only in taken cycles. The soft values wait for the
+       decoded bits (Pipeline and latency).
+     - bubbles, a differentially encoded PRBS with single and double bubbles,
+       every position's bits against the model
+     - open
+   * - R3
+     - serious
+     - At P = 1 the 10 um channel mouth holds about 104 pins on M4, against
+       113 ``eq_`` and 145 ``fec_`` pins (225 and 289 at P = 2).
+     - Port strips of 6 um along the west and east edges carry the pins on M4
+       and M6, the port registers and the buses (Floorplan).
+     - CI floorplan check of pin sides with no pin on a partition edge, and
+       the top's global route with no overflow at the strips and the mouths
+     - open
+   * - R4
+     - serious
+     - The top left reset at edge 2 and the lanes at edge 4, so a symbol
+       taken at edge 2 entered the correlation delay line while the lanes
+       dropped it.
+     - The top's reset pipeline is as deep as the path into the partitions,
+       and the specification names the first cycle that can be taken and the
+       edge after which the readys rise (Resets).
+     - core_reset and axi_reset at the minimum length from a random start,
+       with ``eq_valid`` high or an AXI access from the first cycle after
+       reset
+     - open
+   * - R5
+     - serious
+     - A table write six cycles after the stop write met the table reads of
+       symbols still in flight on a single-port memory. The write was lost
+       under OKAY, or a symbol got a wrong rotation factor.
+     - STATUS.STOPPED rises only after the symbols in flight have finished
+       with the tables (now after the last tap update, R17), and a table
+       access before that completes with SLVERR (Run and stop).
+     - tables, with traffic, a stop write and a table write back to back,
+       checking SLVERR, the table contents and the outputs of the symbols in
+       flight
+     - open
+   * - R6
+     - serious
+     - Shift mode held ``scan_en`` at 1 by case analysis, so it kept one
+       value in every mode, and the gated registers were left untimed in
+       shift with no hold repair.
+     - ``scan_en`` is 0 in ``func`` and is free and timed at 10 ns in
+       ``shift``. There is no ``test_mode`` pin (Modes and scan).
+     - early sign-off of each placed level, then hold in ``shift`` at the
+       fast corner in the first full pass
+     - open
+   * - R7
+     - serious
+     - Taps and phase state sit behind clock gates that open on valid
+       strobes. A reset with ``eq_valid`` low gave them no clock edge, so
+       they kept random values.
+     - Every clock gate's enable includes its domain's synchronous reset
+       (Modes and scan).
+     - four-state reset simulation, and quiet_reset from a random start with
+       the minimum reset and ``eq_valid`` low, then taps and phase read back
+       once the block is stopped
+     - open
+   * - R8
+     - serious
+     - Utilization had two definitions. 56% of the core less the macro reads
+       58% in sign-off's count, and a core sized from synthesis area reads 63
+       to 72% after scan, tree and repair.
+     - Utilization is cells, taps and macros over the core, and the outline
+       is the first full pass's routed area over 0.56 (Floorplan, Sizes and
+       margins).
+     - the project's utilization script agrees with sign-off's
+       ``utilisation_pct`` on a partition and reads 56% on the frozen
+       partitions
+     - open
+   * - R9
+     - minor
+     - The plan drew its own 64x64 1R1W abstract, though the kit's
+       ``fakeregfile_64x64`` views are 1R1W with real figures (218 ps read).
+     - The kit's LEF and Liberty are used, and only the behavioural model is
+       written (Memories).
+     - sign-off's macros check on the partition
+     - open
+   * - R10
+     - minor
+     - P was to be chosen from first-synthesis cell counts, which leave out
+       tree and repair cells.
+     - P comes from ``placed_cells`` of the first global placement of all
+       levels.
+     - record of the first placement run
+     - open
+   * - R11
+     - minor
+     - At P = 2 the block takes eight symbols per cycle while the equalizer
+       delivers four at 4.25 GBd.
+     - None. The requirements accept P of 1 to 2 with a throughput of 4P,
+       and the throughput goal follows P.
+     - workload (``symbols_per_cycle``)
+     - closed
+   * - R12
+     - minor
+     - The die width summed to 217 um, not 216.
+     - The estimate was recomputed with the port strips to about 223 x 148
+       um, and the outline is derived at freeze (Sizes and margins).
+     - CI floorplan check
+     - closed
+   * - R13
+     - serious
+     - A gap in the traffic while the estimate is near 45 degrees. If the
+       phase state moved in empty cycles, the first estimate after the gap
+       could unwrap to the other side and slip a quarter turn.
+     - Handled. A bubble adds nothing to the window, and "For a bubble the
+       state is held and nothing is produced" (Phase-jump correction).
+     - bubbles at an offset of 44 degrees, every bit against the model
+     - open
+   * - R14
+     - serious
+     - The top's IR-drop analysis carried no current for the four
+       partitions.
+     - Handled. "At the top each partition is loaded with its own power from
+       the sustained workload, memory included" (Power and IR drop).
+       Sign-off's ``macro_mw`` of a hardened block defaults to that block's
+       own run's power, so the top's configuration must give none. The
+       partition's run takes its activity from ``u_lane0`` in the top's
+       workload and must pass, and the top is fed at the bump sites.
+     - partition and top sign-off runs (power, ir and levels)
+     - open
+   * - R15
+     - serious
+     - The core reset was not aligned to ``axi_clk``, so a write could be
+       accepted while the register file was in reset.
+     - Handled. "The internal core reset changes only at axi_clk edges", the
+       readys fall before the core enters reset, and they rise after edge
+       E + 2, when the core has left it (Resets).
+     - core_reset with an AXI transfer started in each cycle around entry and
+       release
+     - open
+   * - R16
+     - serious
+     - The setup margin of the frozen flow covers the kit update's added wire
+       capacitance, but not the gates that replace banned AOI and OAI cells,
+       which are not known before the ECO.
+     - A 30 ps margin for the wire change, and a trial of the complete update
+       on the routed database before freeze that sizes the setup margin and
+       an SLVT reserve (Sizes and margins).
+     - trial update before RTL freeze, then the ECO's sign-off
+     - open
+   * - R17
+     - serious
+     - STATUS.STOPPED rose before the last tap update, so a tap write could
+       meet the loop's own update, and the loading of initial taps was
+       undefined.
+     - Handled. STOPPED rises "37 cycles after the last taken cycle, when its
+       tap update has reached all partitions". A tap write while stopped
+       loads the accumulator, and setting RUN alone keeps the taps (Run and
+       stop, Matrix update).
+     - tables and registers
+     - open
+   * - R18
+     - serious
+     - The minimum length of the AXI reset ignored a core access still in
+       flight, so the slave could leave reset and accept a transfer while the
+       old access was running.
+     - Handled. "The readys stay low until the core has no access in
+       flight", and the old response is discarded (Resets).
+     - axi_reset and resets_together with a table access in flight
+     - open
+   * - R19
+     - serious
+     - Core reset with a write half accepted. The write address is accepted
+       at the last ``axi_clk`` edge before A and the data is offered from
+       edge A + 6, when the readys are low. The core must enter reset by
+       A + 16, but "The core enters reset only after that access has
+       finished", and the outcome of the write is not stated.
+     - The accepted half is held across the reset, the other channel is
+       taken once the readys rise, and the write is then performed on the
+       reset register file with OKAY. Resets needs this rule.
+     - core_reset with the address and the data of one write on either side
+       of the reset
+     - open
+   * - R20
+     - minor
+     - Utilization was 56% at each level. Sign-off counts the four partitions
+       as macros of the top, so the first estimate reads about 81% there.
+     - 56% holds in each partition and for the top's own cells and tables in
+       its column. The top's total is derived and has no limit (Floorplan,
+       Sizes and margins).
+     - CI floorplan check
+     - closed
+   * - R21
+     - minor
+     - RUN is cleared 100 cycles after the last taken cycle. "STATUS.STOPPED
+       rises 37 cycles after the last taken cycle" puts the rise 63 cycles
+       before the clear, which "it is low whenever RUN is set" forbids.
+     - STOPPED is high when RUN is clear and the last taken cycle is at least
+       37 cycles old. Run and stop needs this wording.
+     - tables, with RUN cleared both during traffic and long after it
+     - open
+   * - R22
+     - minor
+     - DECISION_LEVEL, STEP or ADAPT is written while RUN is set. The
+       specification does not say from which symbol the new value applies,
+       so the testbench cannot predict the outputs around the write.
+     - State the edge from which each value applies, or that the boundary
+       is free within a stated number of cycles, in the interface's table of
+       requests that meet.
+     - registers
+     - open
+
+Checked without a fault
+-----------------------
+
+The review of the changes also recomputed the following and found them
+consistent.
+
+- The window of cycle t is registered at edge 11, one edge after S(t + 2)
+  arrives at edge 10. The phase state of the cycle before is registered at
+  edge 20, so the phase-jump correction closes in one cycle at edge 21.
+- The taps reach every partition at edge 36, 4 cycles inside the limit of
+  40, and STOPPED at edge 37 follows the last tap update.
+- Partition n registers the quadrant of partition n - 1 at edge 29 of the
+  same cycle. The top's register for partition 0 is loaded at edge t' + 29
+  of each taken cycle t', so after one or more bubbles partition 0 still
+  registers the quadrant of the last taken cycle at edge t + 29.
+- The delay line writes at edge 4 and reads at edge 23. The distance of 19
+  needs 19 of the 64 words, the read address never equals the write address,
+  and a word is read 45 cycles before it is overwritten.
+- Over every z from -127 to 127, u lies in [-253, 252] and v in [-505, 504]
+  (10 bits), c in [-255025, 64009] and d in [-98040, 98384] (20 bits), fi in
+  [-997, 250] and fq in [-383, 384] (12 bits). Each part of W stays within
+  19,940 of zero at P = 1 and 39,880 at P = 2, against 2^19.
+- With L up to 127 the error is at most 127 in each part, the rotated error
+  at most 180, and each part of g at most 16,290. Shifted left by 8, g
+  stays within 23 bits, so the 24-bit accumulator saturates correctly even at
+  STEP = 0.
+- The arctangent entries run from 1 to 511 and the rotation entries from 5 to
+  2047. We worked the formulas through at offsets of 0, 10, 30, 44 and -44
+  degrees, with inputs of 45 and the taps at reset, and every soft value came
+  within one LSB of 90 in magnitude.
+- With ``rst_n`` low for 16 cycles, the last transfer is accepted at edge
+  A + 5 at the latest, the core enters reset by edge A + 16 and leaves it at
+  edge A + 20 or A + 21, so it is in reset for at least four edges.

@@ -1,0 +1,143 @@
+Spantik-CPR integration notes
+=============================
+
+Spantik-CPR is the polarization demultiplexer and carrier phase recovery of
+one 4.25 GBd DP-QPSK subcarrier. The DSP carries 16 copies of it. Each copy is
+one hard block in ASAP7, built from four identical partitions (``cpr_lane``)
+and a top (``spantik_cpr``), and runs at 1.0625 GHz. The outline is about
+223 x 148 um at the first estimate. It is fixed at RTL freeze and stays the
+same through the kit update ECO, as do the pins and the memory positions. The
+block has no I/O cells, and its pins are metal shapes at its edges.
+
+Ports and clocks
+----------------
+
+The table groups the top ports at P = 1. The Spantik-CPR interface, Top ports,
+gives every port with its width, bit order and timing.
+
+=========================================== ===== ================ ============
+ports                                       pins  edge             clock
+=========================================== ===== ================ ============
+``clk``, ``axi_clk``                        2     south
+``rst_n``, ``axi_rst_n``                    2     south            asynchronous
+``eq_valid``, ``eq_*``                      113   west, M4 and M6  ``clk``
+``fec_valid``, ``fec_*``                    145   east, M4 and M6  ``clk``
+``s_axi_*``                                 108   south            ``axi_clk``
+``scan_en``, ``scan_in``, ``scan_out``      43    south            both, 10 ns
+=========================================== ===== ================ ============
+
+Every data port is registered in the block next to its pin. A cycle with
+``eq_valid`` high that the block takes appears on the ``fec_`` ports 32 cycles
+later.
+
+Clocks
+~~~~~~
+
+- ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the
+  block pins. The block numbers ``clk`` edges so that ``axi_clk`` rises at the
+  even ones, and its reset timing counts on that.
+- Both clocks are timed as one family, so a path between them has 941 ps.
+  The block balances its ``axi_clk`` tree to its ``clk`` tree. Any skew that
+  the chip leaves between the two clocks at the pins comes out of the setup
+  and hold uncertainty (30 ps and 8 ps) of those paths.
+- The AXI4-Lite manager must drive ``s_axi_*`` from ``axi_clk`` and take the
+  block's outputs on ``axi_clk``.
+- Both clocks must run while a reset is asserted and when it is released,
+  because both resets act synchronously inside the block.
+- In shift mode both clocks run at 10 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block is signed off with these budgets. Every input is driven by
+BUFx4_ASAP7_75t_L, and every output drives 10 fF.
+
+============ ============ ============ =========================
+ports        input delay  output delay reference
+============ ============ ============ =========================
+``eq_*``     425 ps                    ``clk``, 941 ps
+``fec_*``                 375 ps       ``clk``, 941 ps
+``s_axi_*``  940 ps       940 ps       ``axi_clk``, 1882 ps
+scan ports   2000 ps      2000 ps      10 ns, shift mode
+============ ============ ============ =========================
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous and active low. The
+block synchronizes each in its own domain.
+
+====================== ========================== ===========================
+reset                  minimum length             clears
+====================== ========================== ===========================
+``rst_n``              16 ``clk`` cycles          datapath, taps, phase,
+                                                  counters, register file
+``axi_rst_n``          8 ``axi_clk`` cycles       AXI handshake state only
+====================== ========================== ===========================
+
+The resets can be applied in either order, alone or together. While the core
+is in reset or about to enter it, the AXI readys are low, and a transfer that
+was accepted before completes first. A core reset keeps the table contents.
+After ``rst_n`` rises the first symbols are taken five to seven ``clk``
+cycles later, and symbols offered before that are dropped. The Spantik-CPR
+specification, Resets, gives the exact edges.
+
+At power up the four tables hold unknown values, and RUN is set after the
+first core reset. Software must therefore clear RUN, wait for STATUS.STOPPED,
+load the tables and write the taps (or apply another core reset) before it
+sets RUN again.
+
+Power
+-----
+
+The block has one supply and one ground, with no power domains. We assume
+that each rail has a bump every 50 um over the block, with 16 um pads, which
+is about 13 bumps per rail for each copy. The block's own grid reaches up to
+M8 and M9, so the chip's bumps land directly on it.
+
+Static IR drop inside the block is at most 3% per rail. It is shared as 0.75%
+inside a partition and 2.25% from the bumps to the partition pins and the
+top's cells. The drop above the bumps, in the package and the chip, is not
+part of this budget.
+
+The memory power is assumed rather than characterized. Each 64x64 register
+file is taken at 3 mW and each 256x32 table at 2 mW, all active every cycle.
+The rest of the power is taken from the testbench's sustained workload.
+
+Scan
+----
+
+The block has 21 scan chains with one ``scan_en``. ``scan_in`` and
+``scan_out`` bits 0 to 7 are the top's ``clk`` chains, bit 8 is its ``axi_clk``
+chain, and bits 9 + 3n to 11 + 3n are the chains of partition n. No chain
+holds more than 500 flops or mixes clock domains. Shift runs at 100 MHz, and
+``scan_en`` must be low in functional mode. The memories are not on the chains
+and are deselected while ``scan_en`` is high.
+
+Hand-off views
+--------------
+
+We hand over the same set of views for the partition and the top, once for
+the frozen database and once for the ECO database under the updated kit.
+
+============== =================================================
+view           contents
+============== =================================================
+GDS            layout, with the partitions merged into the top
+LEF            outline, pins and obstructions
+Liberty        timing model for each corner (SS, TT and FF)
+netlist        Verilog of the final layout
+SPEF           parasitics for each corner
+SDC            constraints for ``func`` and ``shift``
+pin order      the pin order that the layout was built with
+============== =================================================
+
+The ECO views must be timed and extracted with the updated kit, because the
+block was signed off with it.
+
+Neither memory (``fakeregfile_64x64`` and ``fakeram7_256x32``) has a layout.
+The GDS holds empty cells in their place, and DRC and LVS take them as black
+boxes, so the chip must merge the real memory layouts. Both memories have only
+a typical timing view, which the block uses with a 10% derate. Every figure
+that depends on them, such as the table and delay-line paths and the memory
+power, is an estimate.
