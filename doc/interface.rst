@@ -104,9 +104,9 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
   and both stay low until the write response has been taken.
 - A read is accepted only while no write address or data is held, and a
   write only while no read is held. When the write and read address channels
-  are both valid in one cycle in which all readys are high, the write
-  address is accepted and the read waits; so a read of the address being
-  written returns the new value.
+  are both valid in one cycle in which all readys are high, both are
+  accepted and the read is performed after the write, so a read of the
+  address being written returns the new value.
 - The response comes at least two axi_clk cycles after acceptance, with
   ``s_axi_bvalid`` or ``s_axi_rvalid`` held until taken. Read data is 0 with
   any response other than OKAY.
@@ -114,7 +114,7 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
   an AXI reset until the core has no access in flight (see Resets in the
   specification).
 
-Responses: OKAY (00), SLVERR (10) for a table access or a tap write while STOPPED is
+Responses: OKAY (00), SLVERR (10) for a table or tap access while STOPPED is
 low and for a table write whose strobes are not all set, DECERR (11) for an
 address that maps to nothing. An access with SLVERR or DECERR changes nothing.
 Writes honour ``s_axi_wstrb`` byte by byte on registers. A write to a
@@ -146,7 +146,7 @@ offset   name            type reset      fields
 0x1C00   ROT_Y           RW              256 words, rotation table of Y
 ======== =============== ==== ========== ==================================================
 
-Unlisted bits read as 0. Tap registers read the active taps (accumulator bits
+Unlisted bits read as 0. Tap registers read the active taps while stopped (accumulator bits
 [23:12]): bits [11:0] hold the real part and [15:12] its sign, bits [27:16]
 the imaginary part and [31:28] its sign. A tap write takes bits [11:0] and
 [27:16]. The phase registers read
@@ -162,7 +162,7 @@ case                               outcome
 AXI write and read in one cycle    the write is performed first, then the read
 table access while running         SLVERR, no change; the pipeline reads normally
 table access while draining        SLVERR until STOPPED is high
-tap write while running            SLVERR, the update loop keeps the taps
+tap read or write while running    SLVERR, the update loop keeps the taps
 RUN cleared and set again          STOPPED falls at once; cycles are taken again
                                    from the edge after the write takes effect
 core reset with a transfer held    the transfer completes with OKAY before reset

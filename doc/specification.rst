@@ -271,12 +271,14 @@ Run and stop
 Clearing RUN stops the taking of new cycles. STATUS.STOPPED is high when
 RUN is clear and no cycle has been taken in the last 37 cycles, so it rises
 once the last taken cycle's tap update has reached all partitions. It is
-low whenever RUN is set, and a core reset counts as a cycle long ago. A table access or a tap write while STOPPED is low
+low whenever RUN is set, and a core reset counts as a cycle long ago. A table or tap access while STOPPED is low
 completes with SLVERR and changes nothing. Tables are loaded only while
 stopped; their contents survive a core reset. After a core reset RUN and
 ADAPT are set, so processing resumes with the tables already loaded. At power
 up the tables hold unknown values until software stops the block and loads
-them.
+them. Cycles taken before that leave the phase state and the taps undefined,
+so after the first table load software writes the tap registers or applies a
+core reset.
 
 Clocks
 ------
@@ -325,6 +327,10 @@ E + 2 (unless the AXI side is in reset or busy), and the first cycle that can
 be taken is sampled at edge E + 3.
 
 The minimum length of ``rst_n`` low is 16 clk cycles.
+
+At power-up both ``rst_n`` and ``axi_rst_n`` must be asserted, each for at
+least its minimum length, because the core's reset entry waits on the
+slave's handshake state.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
