@@ -1,0 +1,67 @@
+set level [lindex $argv 0]
+set netlist [lindex $argv 1]
+set rtl [lrange $argv 2 end]
+source flow/$level.tcl
+
+# FOLDER
+# eqcheck refuses a path through a link and inputs beside its job file, so it
+# runs in the real build folder with its inputs one level down.
+set folder [file normalize build/$level]/equiv
+file delete -force $folder
+file mkdir $folder/in
+
+set liberty {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend liberty {*}$SYNTH_MACRO_LIBS
+
+# REFERENCE
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# netlist, so they are compared on neither side.
+set options {}
+foreach lib $liberty {
+  lappend options --lib $lib
+}
+foreach module $BLACKBOXES {
+  lappend options --blackbox $module
+}
+exec gatesyn ref --top $level {*}$options --remove-port scan_out --findings $folder/in/findings.txt \
+  -o $folder/in/ref.v {*}$rtl >@ stdout 2>@ stderr
+file copy $netlist $folder/in/net.v
+file copy build/$level/synth_stages $folder/in/stages
+
+# JOB
+# scan_en is held low, as in functional mode. With two clocks the control
+# rule is off, so glitches and crossings are left to the sign-off.
+set job [open $folder/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: '$level'"
+puts $job "verilog_design2_top: '$level'"
+puts $job "liberty_files: \[[join [lmap lib $liberty {format '%s' $lib}] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \[[join [lmap clock $CLOCK_PORTS {format '%s' $clock}] {, }]\]"
+if {[llength $CLOCK_PORTS] > 1} {
+  puts $job "control_rule: off"
+}
+puts $job "constants: {scan_en: 0}"
+puts $job "hints: \['in/stages'\]"
+puts $job "threads: $env(THREADS)"
+puts $job "budget_wall_s: 3600"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
+
+# CHECK
+# Only exit 0 is a pass. A fault can also end as 2, no answer.
+cd $folder
+if {[catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]} {
+  puts stderr "equivalence of $level failed: $message"
+  exit 1
+}
