@@ -1,0 +1,68 @@
+# CLOCKS
+# axi_clk is clk divided by two outside the block, with rising edges aligned at
+# the pins. Both are timed together, so every path between them is a
+# synchronous path of one clk cycle.
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name axi_clk -period 1882 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The table memories have only a typical view, so they take a 10% derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+
+# MODE
+# Functional mode holds scan_en low. The shift mode leaves it free, so shift
+# paths and the registers behind the clock gates are timed there too.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# EQUALIZER INPUTS
+set_input_delay {*}$core -max 425 [get_ports eq_*]
+set_input_delay {*}$core -min 0 [get_ports eq_*]
+
+# FEC OUTPUTS
+set_output_delay {*}$core -max 375 [get_ports fec_*]
+set_output_delay {*}$core -min 0 [get_ports fec_*]
+
+# AXI4-LITE
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_input_delay {*}$axi -max 940 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 940 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# RESETS
+# Both resets are asynchronous at the pins and enter two-flop synchronizers.
+# The first stage is bounded to one clk cycle and has no hold check, since it
+# may sample either value.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# SCAN PORTS
+set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Scan data moves only while shifting at 10 ns. In functional mode the scan
+# ports keep their shift budgets over 11 cycles of clk (10.35 ns), which still
+# bounds the chain ends.
+set_multicycle_path -setup -start 11 -from [get_ports scan_in*]
+set_multicycle_path -hold -start 10 -from [get_ports scan_in*]
+set_multicycle_path -setup 11 -to [get_ports scan_out*]
+set_multicycle_path -hold 10 -to [get_ports scan_out*]

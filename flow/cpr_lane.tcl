@@ -1,0 +1,47 @@
+set kit $::env(FLOW_HOME)/platforms/asap7
+
+# CONSTRAINTS
+set FUNC_SDC constraints/cpr_lane_func.sdc
+set SHIFT_SDC constraints/cpr_lane_shift.sdc
+set CLOCK_PORTS {clk}
+
+# SYNTHESIS
+set BLACKBOXES {}
+set SYNTH_MACRO_LIBS [list $kit/lib/NLDM/fakeregfile_64x64.lib]
+
+# LAYOUT VIEWS
+# The register file has a typical view alone, which serves both corners.
+set MACRO_LEFS [list $kit/lef/fakeregfile_64x64.lef]
+set SLOW_MACRO_LIBS $SYNTH_MACRO_LIBS
+set FAST_MACRO_LIBS $SYNTH_MACRO_LIBS
+
+# FLOORPLAN
+# Placement and repair add 4.2% to the area of the scan netlist, as measured
+# on the first full placement, and the core is sized for the placed cells.
+# The width over height of the lane puts four lanes (2,480 um2 each), the
+# column (8,682 um2), the 6 um strips and the 10 um channel in a die of 1.5:1.
+set CORE_UTILIZATION 0.56
+set PLACEMENT_GROWTH 1.042
+set LANE_ASPECT 0.86
+set MEMORY_HALO 2.0
+set PIN_BLOCKAGE_DEPTH 3.0
+set TAP_DISTANCE 25
+
+# ROUTING LAYERS
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+
+# PLACEMENT
+set PLACE_DENSITY 0.65
+
+# SCAN
+set SCAN_CHAINS {clk {0 1 2}}
+set SCAN_MAX_LENGTH 500
+set ASYNC_INPUTS {}
+
+# REPAIR
+# Setup is repaired to 30 ps of slack, the margin that the specification sets
+# for the kit update, and SLVT stays 3 points under its 28% cap until the
+# update has been tried on a routed pass.
+set SETUP_MARGIN 30
+set SLVT_LIMIT_PCT 25

@@ -1,0 +1,41 @@
+set results $env(RESULTS)
+source flow/$env(DESIGN).tcl
+read_db $results/3_chains.odb
+source flow/setup.tcl
+source flow/checks.tcl
+read_sdc $FUNC_SDC
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# scan_en is held by case analysis in this mode, and its net still needs a
+# buffer tree.
+repair_design -case_ports
+
+# SETUP REPAIR
+# Sizing and buffering first. Only a miss left after that may move cells to
+# SLVT, within the share that is checked below.
+repair_timing -setup -setup_margin $SETUP_MARGIN
+if {[sta::worst_slack -max] < $SETUP_MARGIN} {
+  set_opt_config -keep_sizing_vt 0
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+}
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+report_cell_share
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $results/3_place.paths.rpt
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v

@@ -1,0 +1,13 @@
+set results $env(RESULTS)
+source flow/$env(DESIGN).tcl
+read_db $results/3_place.odb
+
+# The equivalence check holds scan_en low, where the RTL ties scan_out low
+# and the stitched chains drive it, so that port is left out of the copy.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $results/3_place.equiv.v

@@ -1,0 +1,49 @@
+set kit $::env(FLOW_HOME)/platforms/asap7
+set lane_views build/cpr_lane/views
+
+# CONSTRAINTS
+set FUNC_SDC constraints/spantik_cpr_func.sdc
+set SHIFT_SDC constraints/spantik_cpr_shift.sdc
+set CLOCK_PORTS {clk axi_clk}
+
+# SYNTHESIS
+# The lanes are hardened apart and stay black boxes here.
+set BLACKBOXES {cpr_lane}
+set SYNTH_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib]
+
+# LAYOUT VIEWS
+set MACRO_LEFS [list $kit/lef/fakeram7_256x32.lef $lane_views/cpr_lane.lef]
+set SLOW_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib $lane_views/cpr_lane_slow.lib]
+set FAST_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib $lane_views/cpr_lane_fast.lib]
+
+# FLOORPLAN
+# Lanes in a 2x2 array with the top's column between the lane columns, port
+# strips on the west and east edges and a channel between the lane rows.
+# Placement and repair add 25.4% to the area of the top's scan netlist, as
+# measured on the first full placement, most of it repeaters on long nets.
+set CORE_UTILIZATION 0.56
+set PLACEMENT_GROWTH 1.254
+set PORT_STRIP 6.0
+set CHANNEL 10.0
+set MACRO_HALO 2.0
+set PIN_BLOCKAGE_DEPTH 3.0
+set TAP_DISTANCE 25
+
+# ROUTING LAYERS
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# PLACEMENT
+set PLACE_DENSITY 0.65
+
+# SCAN
+set SCAN_CHAINS {clk {0 1 2 3 4 5 6 7} axi_clk {8}}
+set SCAN_MAX_LENGTH 500
+set ASYNC_INPUTS {rst_n axi_rst_n}
+
+# REPAIR
+# Setup is repaired to 30 ps of slack, the margin that the specification sets
+# for the kit update, and SLVT stays 3 points under its 28% cap until the
+# update has been tried on a routed pass.
+set SETUP_MARGIN 30
+set SLVT_LIMIT_PCT 25

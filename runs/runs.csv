@@ -1,0 +1,12 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+01_first_synthesis,cpr_lane,synthesis,3 (estimate),not recorded,not run,not run,not run,1028.4,uncommitted
+01_first_synthesis,spantik_cpr,synthesis,0 (estimate),not recorded,not run,not run,not run,2463.4,uncommitted
+02_lane_aspect,cpr_lane,detailed placement,45.1,0,not run,not run,not run,not recorded,uncommitted
+02_lane_aspect,spantik_cpr,floorplan,not run,not run,not run,not run,not run,not recorded,uncommitted
+03_top_pins_and_channel,spantik_cpr,detailed placement,60.2,0,not run,not run,not run,not recorded,uncommitted
+04_slvt_share,cpr_lane,detailed placement,47.2,0,not run,not run,not run,not recorded,uncommitted
+04_slvt_share,spantik_cpr,detailed placement,48.9,0,not run,not run,not run,not recorded,uncommitted
+05_first_placement,cpr_lane,detailed placement,92.6,0,not run,not run,not run,1141.1,uncommitted
+05_first_placement,spantik_cpr,detailed placement,65.2,0,not run,not run,not run,3458.6,uncommitted
+06_placed_outline,cpr_lane,detailed placement,86.4,0,not run,not run,not run,1141.1,uncommitted
+06_placed_outline,spantik_cpr,detailed placement,69.3,0,not run,not run,not run,3477.8,uncommitted
