@@ -43,15 +43,9 @@ set_output_delay {*}$core -max 500 $data_outputs
 set_output_delay {*}$core -min 0 $data_outputs
 
 # SCAN PORTS
-set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+# The chains carry no functional data, but their ends stay timed in this mode
+# with the budgets of the data ports, so nothing is left unconstrained.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
-# Scan data moves only while shifting at 10 ns. In functional mode the scan
-# ports keep their shift budgets over 11 cycles of clk (10.35 ns), which still
-# bounds the chain ends.
-set_multicycle_path -setup -start 11 -from [get_ports scan_in*]
-set_multicycle_path -hold -start 10 -from [get_ports scan_in*]
-set_multicycle_path -setup 11 -to [get_ports scan_out*]
-set_multicycle_path -hold 10 -to [get_ports scan_out*]

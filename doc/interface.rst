@@ -3,7 +3,7 @@ Spantik-CPR interface
 
 This is what the ports and registers of ``spantik_cpr`` and ``cpr_lane`` show.
 The function behind them is in the Spantik-CPR specification. P is
-``LANE_POSITIONS`` (1), and the widths below are given for any P.
+``LANE_POSITIONS`` (2), and the widths below are given for any P.
 
 Top ports
 ---------
@@ -41,8 +41,8 @@ s_axi_rresp         out   2        axi_clk
 s_axi_rvalid        out   1        axi_clk
 s_axi_rready        in    1        axi_clk
 scan_en             in    1                 low in functional mode
-scan_in             in    21                shift mode only
-scan_out            out   21                shift mode only
+scan_in             in    27                shift mode only
+scan_out            out   27                shift mode only
 =================== ===== ======== ======== =====================================
 
 Every data port is registered in the top. ``fec_`` outputs change only
@@ -50,8 +50,8 @@ after the edge at which ``fec_valid`` is driven high, and hold their last
 values while ``fec_valid`` is low. A taken cycle at edge t appears on the
 ``fec_`` ports after edge t + 32.
 
-Scan ports: bits 0 to 7 are the top's clk chains, bit 8 its axi_clk chain,
-and bits 9 + 3n to 11 + 3n the chains of partition n.
+Scan ports: bits 0 to 9 are the top's clk chains, bit 10 its axi_clk chain,
+and bits 11 + 4n to 14 + 4n the chains of partition n.
 
 Partition ports
 ---------------
@@ -68,7 +68,7 @@ port                dir   width      notes
 clk                 in    1
 rst_in              in    1          synchronous core reset from the top, active high
 scan_en             in    1
-scan_in, scan_out   in,out 3
+scan_in, scan_out   in,out 4
 sym_valid_in        in    1          the cycle is taken
 sym_xi_in ..        in    7P each    sym_xi_in, sym_xq_in, sym_yi_in, sym_yq_in
 tap_in              in    96         {hyy_q, hyy_i, hyx_q, hyx_i, hxy_q, hxy_i, hxx_q, hxx_i}

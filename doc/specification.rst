@@ -12,8 +12,8 @@ symbol to the soft-decision FEC.
 The block is built as four identical hardened partitions (``cpr_lane``,
 instances ``u_lane0`` to ``u_lane3``) and a top (``spantik_cpr``). It runs at
 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C in ASAP7. The sizing parameter
-``LANE_POSITIONS`` (P) is the number of symbol positions per partition. It is
-1 in this design, and every unit is written for P of 1 or 2. Throughput is 4P
+``LANE_POSITIONS`` (P) is the number of symbol positions per partition. It is 2 in this design (see Sizes and margins), and every unit is written for
+P of 1 or 2. Throughput is 4P
 symbols per polarization per cycle.
 
 The ports and registers are in the interface specification. This document
@@ -472,41 +472,41 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The first estimate at P = 1 takes about 0.15 um² per routed cell, with taps,
-clock tree and repair included, and the utilization of 56%.
+The plan's first estimate took 20,000 cells per partition at P = 1. The
+first synthesis gave about 7,300 cells per partition at P = 1 and 13,800 at
+P = 2, and the first global placement 53,100 cells in all at P = 1 against
+79,900 at P = 2. P = 2 comes nearest the planned 95,000 placed cells, so the
+design takes two positions per partition and a throughput of 8 symbols per
+polarization per cycle. The outline below is derived from the placed areas
+at P = 2.
 
-============== ========== =========== ============ ========== ========== ==========
-area           width (um) height (um) area (um²)   at 56%     macros     cells
-============== ========== =========== ============ ========== ========== ==========
-partition      84         69          5,796        3,246      234        3,012
-top column     43         148         6,364        3,564      1,404      2,160
-port strip     6          148         888
-channel        168        10          1,680
-die            223        148         33,004
-============== ========== =========== ============ ========== ========== ==========
+============== ========== =========== ============ =====================================
+area           width (um) height (um) area (um²)   content
+============== ========== =========== ============ =====================================
+partition      66.10      65.34       4,319        2,160 um² of cells, taps, one register file
+top column     65.07      140.67      9,153        3,390 um² of cells, four tables
+port strip     5.99       140.67      843          pins and port registers
+channel        66.10      9.99        660          repeaters only
+die            209.25     140.67      29,435       1.49:1
+============== ========== =========== ============ =====================================
 
-The cell area holds the 20,000 cells of a partition and the 15,000 of the top.
-The die is 1.51:1.
-
-The die width is two partitions, the column and two strips (2 x 84 + 43 +
-2 x 6 = 223 um), and the height is two partitions and the channel (2 x 69 +
-10 = 148 um). With the column, strips and channel given, the partition height
-h follows from its area A and the aspect of 1.5:1, from
-2A/h + 55 = 1.5 (2h + 10). For A = 5,796 um² this gives h = 69 um and a width
-of 84 um.
+Each partition core is sized for its scan netlist's cell area times the
+growth that placement and repair add (4.2%), plus the register file and the
+taps, over 0.56. The column is the top's own placed cell area (the scan
+netlist's area times 1.254) and its four tables over 0.56, spread over the
+die height. The die width is two partitions, the column and two strips, and
+its height is two partitions and the channel. The partition aspect (width
+over height, 1.02) is the one that then gives a die of 1.5:1.
 
 The four tables are 42 um tall each and do not fit in one stack in the
-148 um column (168 um). They stand in two stacks of two, each 84 um tall.
+140 um column (168 um). They stand in two stacks of two, each 84 um tall.
 
-The outline is fixed at RTL freeze. The partition core is the routed area of
-the first full pass (cells, taps and the register file) over 0.56, the column
-is the top's routed area of its own cells and tables over 0.56, and the
-partition aspect is then chosen by the equation above. The strips and the
-channel keep their widths.
+The outline is fixed at RTL freeze from the routed area of the first full
+pass by the same rule, and the strips and the channel keep their widths.
 
-At the top, sign-off counts the four partitions as macros. With the estimate
-above the top's utilization is (4 x 5,796 + 3,564) / 33,004, about 81%. This
-figure follows from the partition and column sizes and has no limit of its own.
+At the top, sign-off counts the four partitions as macros, so the top's
+utilization reads about 75%. This figure follows from the partition and
+column sizes and has no limit of its own.
 
 Pins and wires
 ~~~~~~~~~~~~~~
@@ -623,8 +623,10 @@ ports               input     output    reference
 =================== ========= ========= ===================================
 all data ports      0-500 ps  0-500 ps  clk, 941 ps
 scan_in, scan_en    0-2000 ps           clk at 10 ns, shift mode
-scan_out                      0-2000 ps clk at 10 ns, both modes
+scan_out                      0-2000 ps clk at 10 ns, shift mode
+scan_in, scan_out   as data   as data   clk, functional mode
 =================== ========= ========= ===================================
 
 Inputs are driven by BUFx4_ASAP7_75t_L and outputs drive 10 fF at both
-levels. The top's scan ports take the same scan budgets.
+levels. The top's scan ports take the same shift-mode budgets, and in
+functional mode the budgets of its data ports (425 ps in, 375 ps out).

@@ -18,11 +18,12 @@ set FAST_MACRO_LIBS $SYNTH_MACRO_LIBS
 # FLOORPLAN
 # Placement and repair add 4.2% to the area of the scan netlist, as measured
 # on the first full placement, and the core is sized for the placed cells.
-# The width over height of the lane puts four lanes (2,480 um2 each), the
-# column (8,682 um2), the 6 um strips and the 10 um channel in a die of 1.5:1.
+# The width over height of the lane puts four lanes (4,320 um2 each at P = 2),
+# the column (about 9,200 um2), the 6 um strips and the 10 um channel in a die
+# of 1.5:1.
 set CORE_UTILIZATION 0.56
 set PLACEMENT_GROWTH 1.042
-set LANE_ASPECT 0.86
+set LANE_ASPECT 1.02
 set MEMORY_HALO 2.0
 set PIN_BLOCKAGE_DEPTH 3.0
 set TAP_DISTANCE 25
@@ -35,7 +36,7 @@ set MAX_ROUTING_LAYER M6
 set PLACE_DENSITY 0.65
 
 # SCAN
-set SCAN_CHAINS {clk {0 1 2}}
+set SCAN_CHAINS {clk {0 1 2 3}}
 set SCAN_MAX_LENGTH 500
 set ASYNC_INPUTS {}
 

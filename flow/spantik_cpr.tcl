@@ -37,7 +37,7 @@ set MAX_ROUTING_LAYER M7
 set PLACE_DENSITY 0.65
 
 # SCAN
-set SCAN_CHAINS {clk {0 1 2 3 4 5 6 7} axi_clk {8}}
+set SCAN_CHAINS {clk {0 1 2 3 4 5 6 7 8 9} axi_clk {10}}
 set SCAN_MAX_LENGTH 500
 set ASYNC_INPUTS {rst_n axi_rst_n}
 

@@ -3,7 +3,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-LANE_POSITIONS = 1
+LANE_POSITIONS = 2
 LANES = 4
 
 # REGISTER MAP

@@ -106,7 +106,7 @@ class Decisions(unittest.TestCase):
 
 class Update(unittest.TestCase):
     def test_single_update(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         update = model.tap_update(((5, -3), (0, 0)), ((2047, 5), (2047, 5)), ((45, 45), (0, 0)))
         # e' = (5, -3), g = (5 - 3j)(45 - 45j) = 90 - 360j
         self.assertEqual(update["xx"], (90, -360))
@@ -114,13 +114,13 @@ class Update(unittest.TestCase):
         self.assertEqual(model.accumulators["xx"], [(1024 << 12) + 360, -1440])
 
     def test_small_negative_update_rounds_down(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         model.step = 15
         model.accumulate({"xx": (-1, 0), "xy": (0, 0), "yx": (0, 0), "yy": (0, 0)})
         self.assertEqual(model.accumulators["xx"][0], (1024 << 12) - 1)
 
     def test_accumulator_saturates(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         model.step = 0
         model.accumulators["xy"] = [(1 << 23) - 100, -(1 << 23) + 100]
         model.accumulate({"xx": (0, 0), "xy": (1, -1), "yx": (0, 0), "yy": (0, 0)})
@@ -129,7 +129,7 @@ class Update(unittest.TestCase):
 
 class Registers(unittest.TestCase):
     def test_tap_write_and_readback(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         self.assertEqual(model.write(cpr.ADDR_TAP_XY, 0x0019_0FD8), cpr.SLVERR)
         model.write(cpr.ADDR_CONTROL, 0)
         self.assertEqual(model.write(cpr.ADDR_TAP_XY, 0x0019_0FD8), cpr.OKAY)
@@ -138,7 +138,7 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.read(cpr.ADDR_TAP_XX), (0x0000_0400, cpr.OKAY))
 
     def test_reset_values(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         self.assertEqual(model.read(cpr.ADDR_ID)[0], 0x53430001)
         self.assertEqual(model.read(cpr.ADDR_CONTROL)[0], 3)
         self.assertEqual(model.read(cpr.ADDR_STEP)[0], 6)
@@ -148,7 +148,7 @@ class Registers(unittest.TestCase):
 
 class Segments(unittest.TestCase):
     def test_nominal_input_gives_ninety(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         results = model.run_segment(*constant_segment(12))
         for cycle in results:
             self.assertEqual(cycle.soft, (((90, 90),) * 4, ((90, 90),) * 4))
@@ -162,7 +162,7 @@ class Segments(unittest.TestCase):
         self.assertEqual(results[3].soft[1], ((90, 90),) * 8)
 
     def test_bubbles_and_counters(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         valid, *buses = constant_segment(10)
         valid[[2, 3, 7]] = False
         results = model.run_segment(valid, *buses)
@@ -175,7 +175,7 @@ class Segments(unittest.TestCase):
         self.assertEqual(model.read(cpr.ADDR_DROP_COUNT)[0], 5)
 
     def test_quadrant_link_survives_a_stop(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         valid, xi, xq, yi, yq = constant_segment(4)
         xq[:, 3] = -45
         first = model.run_segment(valid, xi, xq, yi, yq)
@@ -189,7 +189,7 @@ class Segments(unittest.TestCase):
         self.assertEqual(second[0].bits[0], (0b01, 0b00, 0b00, 0b00))
 
     def test_update_reaches_the_matrix_after_35_cycles(self):
-        model = cpr.CprModel()
+        model = cpr.CprModel(lane_positions=1)
         model.write(cpr.ADDR_CONTROL, 0)
         model.write(cpr.ADDR_STEP, 0)
         model.write(cpr.ADDR_CONTROL, 3)

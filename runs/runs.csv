@@ -10,3 +10,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 05_first_placement,spantik_cpr,detailed placement,65.2,0,not run,not run,not run,3458.6,uncommitted
 06_placed_outline,cpr_lane,detailed placement,86.4,0,not run,not run,not run,1141.1,uncommitted
 06_placed_outline,spantik_cpr,detailed placement,69.3,0,not run,not run,not run,3477.8,uncommitted
+07_lane_positions,cpr_lane,detailed placement,85.0,0,not run,not run,not run,2162.2,uncommitted
+07_lane_positions,spantik_cpr,detailed placement,89.3,0,not run,not run,not run,3466.6,uncommitted
