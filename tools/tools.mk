@@ -1,6 +1,6 @@
 # Every tool run takes the same fixed number of threads, so that a stage
 # repeats exactly.
-THREADS := 6
+THREADS := 8
 export THREADS
 
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
