@@ -9,10 +9,10 @@ LEVELS := cpr_lane spantik_cpr
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all place equiv ci ci-flow images clean FORCE \
-  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-equiv)
+.PHONY: all place route views equiv ci ci-flow images clean FORCE \
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv)
 
-all: place equiv
+all: place equiv route views
 
 # RTL
 RTL_cpr_lane := rtl/spantik_pkg.sv rtl/cpr_clock_gate.sv rtl/cpr_delay_ram.sv \
@@ -21,11 +21,15 @@ RTL_spantik_cpr := rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(w
 
 # STAGE INPUTS
 # Besides these, a stage reads the database of the stage before it. The top
-# is placed with the lane's abstract and timing views.
-SETTINGS = flow/$*.tcl constraints/$*_func.sdc constraints/$*_shift.sdc flow/setup.tcl flow/checks.tcl tools/tools.mk
+# is placed with the abstract and timing views of the routed lane, and its
+# GDS takes in the lane's.
+SETTINGS = flow/$*.tcl constraints/$*_func.sdc constraints/$*_shift.sdc flow/setup.tcl flow/checks.tcl tools/tools.mk \
+  $(wildcard tools/hooks/*.tcl)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
 VIEWS_cpr_lane :=
 VIEWS_spantik_cpr := $(LANE_VIEWS)
+BLOCK_GDS_cpr_lane :=
+BLOCK_GDS_spantik_cpr := build/cpr_lane/6_final.gds
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -52,8 +56,19 @@ build/%/stamps/place: build/%/3_chains.odb flow/detail_place.tcl $$(SETTINGS) FO
 	$(stamp)
 build/%/stamps/equiv: build/%/3_place.odb flow/equiv_netlist.tcl tools/equiv.tcl $$(RTL_$$*) $$(SETTINGS) FORCE
 	$(stamp)
-build/cpr_lane/stamps/views: build/cpr_lane/3_place.odb flow/lane_views.tcl \
-  flow/cpr_lane.tcl constraints/cpr_lane_shift.sdc tools/tools.mk FORCE
+build/%/stamps/cts: build/%/3_place.odb flow/clock_tree.tcl flow/shift_hold.tcl $$(SETTINGS) FORCE
+	$(stamp)
+build/%/stamps/grt: build/%/4_cts.odb flow/global_route.tcl $$(SETTINGS) FORCE
+	$(stamp)
+build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl $$(SETTINGS) FORCE
+	$(stamp)
+build/%/stamps/fill: build/%/5_2_route.odb flow/fill.tcl $$(SETTINGS) FORCE
+	$(stamp)
+build/%/stamps/final: build/%/5_3_fill.odb flow/final.tcl flow/final_timing.tcl $$(SETTINGS) FORCE
+	$(stamp)
+build/%/stamps/gds: build/%/6_final.def $$(BLOCK_GDS_$$*) $$(SETTINGS) FORCE
+	$(stamp)
+build/%/stamps/views: build/%/6_final.odb flow/views.tcl flow/%.tcl constraints/%_shift.sdc tools/tools.mk FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -87,36 +102,115 @@ build/%/equiv.pass: build/%/stamps/equiv
 	$(call equivalence,$*,build/$*/3_place.equiv.v)
 	@touch $@
 
-# LANE VIEWS
-# The abstract and one timing model a corner, each corner in its own session.
-$(LANE_VIEWS) &: build/cpr_lane/stamps/views
-	$(call layout,cpr_lane,flow/lane_views.tcl,views_slow,CORNER=slow)
-	$(call layout,cpr_lane,flow/lane_views.tcl,views_typical,CORNER=typical)
-	$(call layout,cpr_lane,flow/lane_views.tcl,views_fast,CORNER=fast)
+# CLOCK TREE
+# Functional mode first, then hold in shift mode on the scan enable paths.
+build/%/4_cts.odb: build/%/stamps/cts
+	$(call layout,$*,flow/clock_tree.tcl,4_1_cts)
+	$(call layout,$*,flow/shift_hold.tcl,4_cts,FROM=4_1_cts TO=4_cts)
+
+# ROUTING AND FILL
+build/%/5_1_grt.odb: build/%/stamps/grt
+	$(call layout,$*,flow/global_route.tcl,5_1_grt)
+
+build/%/5_2_route.odb: build/%/stamps/route
+	$(call layout,$*,flow/detail_route.tcl,5_2_route)
+
+build/%/5_3_fill.odb: build/%/stamps/fill
+	$(call layout,$*,flow/fill.tcl,5_3_fill)
+
+# FINAL DATABASE, PARASITICS AND TIMING
+# Timing is reported at the slow and fast corners with the extracted
+# parasitics, one mode a session.
+build/%/6_final.odb build/%/6_final.def: build/%/stamps/final
+	$(call layout,$*,flow/final.tcl,6_final)
+	$(call layout,$*,flow/final_timing.tcl,6_final_func,MODE=func)
+	$(call layout,$*,flow/final_timing.tcl,6_final_shift,MODE=shift)
+	@grep -h -e '^func ' -e '^shift ' build/$*/6_final_func.log build/$*/6_final_shift.log
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and the
+# standard cells' layouts. The memories have no layout and stay empty cells.
+# The technology file is made in the build folder, because its LEF paths
+# count from the DEF's folder. KLayout warns that the DEF's 1000 units per
+# micron differ from the GDS grid of 0.25 nm, and scales them exactly.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TECH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_LEFS_cpr_lane := $(PLATFORM)/lef/fakeregfile_64x64.lef
+MACRO_LEFS_spantik_cpr := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane/views/cpr_lane.lef
+
+build/%/6_final.gds: build/%/stamps/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --lef-files $(TECH_LEFS) $(MACRO_LEFS_$*) --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=build/$*/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/$*/6_final_gds.log 2>&1 || { tail -20 build/$*/6_final_gds.log; exit 1; }
+	@! grep -e '^\[ERROR\]' -e 'Warning' build/$*/6_final_gds.log | grep -v 'DEF UNITS does not match'
+
+# VIEWS
+# The abstract and one timing model a corner, from the routed database, each
+# corner in its own session.
+build/%/views.done: build/%/stamps/views
+	$(call layout,$*,flow/views.tcl,views_slow,CORNER=slow)
+	$(call layout,$*,flow/views.tcl,views_typical,CORNER=typical)
+	$(call layout,$*,flow/views.tcl,views_fast,CORNER=fast)
+	@touch $@
+$(LANE_VIEWS): build/cpr_lane/views.done ;
+
+# HAND-OFF
+# GDS, abstract, Liberty and SPEF of each corner, netlist, SDC of each mode
+# and the pin placement that the flow wrote.
+build/handoff/%/done: build/%/6_final.gds build/%/views.done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp build/$*/6_final.gds $(@D)/$*.gds
+	cp build/$*/6_final.v $(@D)/$*.v
+	cp build/$*/6_final.pins $(@D)/$*.pins
+	cp build/$*/views/$*.lef $(@D)/$*.lef
+	for corner in slow typical fast; do \
+	  cp build/$*/views/$*_$$corner.lib $(@D)/$*_$$corner.lib; \
+	  cp build/$*/6_final_$$corner.spef $(@D)/$*_$$corner.spef; \
+	done
+	for mode in func shift; do cp build/$*/6_final_$$mode.sdc $(@D)/$*_$$mode.sdc; done
+	@touch $@
 
 # PICTURES
 # The router draws no picture, so OpenROAD does. The picture is cut to 800
 # pixels and 16 colours to stay small.
 doc/images/%_placed.png: build/%/3_place.odb flow/picture.tcl
 	@mkdir -p doc/images
-	DESIGN=$* RESULTS=build/$* QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
+	DESIGN=$* RESULTS=build/$* STAGE=3_place QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1 \
 	  || { tail -20 build/$*/picture.log; exit 1; }
 	convert build/$*/3_place.png -resize '800x>' -colors 16 png8:$@
+
+doc/images/%_routed.png: build/%/6_final.def flow/picture.tcl
+	@mkdir -p doc/images
+	DESIGN=$* RESULTS=build/$* STAGE=6_final QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > build/$*/picture_routed.log 2>&1 \
+	  || { tail -20 build/$*/picture_routed.log; exit 1; }
+	convert build/$*/6_final.png -resize '800x>' -colors 16 png8:$@
 
 # TARGETS
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
+$(foreach level,$(LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
 $(foreach level,$(LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
 lane-%: cpr_lane-% ;
 top-%: spantik_cpr-% ;
 
 place: cpr_lane-place spantik_cpr-place
 
+route: cpr_lane-route spantik_cpr-route
+
+views: cpr_lane-views spantik_cpr-views
+
 equiv: cpr_lane-equiv spantik_cpr-equiv
 
-images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 # The lane through placement, then its last netlist against the RTL.
 ci-flow: cpr_lane-place cpr_lane-equiv
@@ -125,6 +219,6 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS))
+	rm -rf $(addprefix build/,$(LEVELS) handoff)
 
 FORCE:

@@ -74,7 +74,7 @@ proc check_macros {} {
 }
 
 # SLVT share of the standard cells without taps, and utilization as sign-off
-# counts it: cells, taps and macros over the core.
+# counts it: cells, taps and macros over the core, without fillers.
 proc report_cell_share {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -87,6 +87,10 @@ proc report_cell_share {} {
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set area [expr {$area + $size}]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master getType] eq "CORE_SPACER"} {
+      set area [expr {$area - $size}]
+      continue
+    }
     incr cells
     set cell_area [expr {$cell_area + $size}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -100,5 +104,32 @@ proc report_cell_share {} {
     $cells $cell_area $slvt $share [expr {100 * $area / $core_area}]]
   if {$share > $::SLVT_LIMIT_PCT} {
     error [format "SLVT share %.1f%% is over %s%%" $share $::SLVT_LIMIT_PCT]
+  }
+}
+
+# Latency, skew and the largest slew at register clock pins, clock by clock.
+# Macros are left out of the slew, since their clock pins have limits of
+# their own.
+proc report_clock_tree_figures {} {
+  report_clock_skew -digits 1
+  report_clock_skew -hold -digits 1
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set slew 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_property $pin instance] is_macro]} continue
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    puts [format "clock %s: mean latency %.1f ps slow, %.1f ps fast, largest register clock slew %.1f ps" \
+      $name [mean_clock_arrival $name slow] [mean_clock_arrival $name fast] $slew]
+  }
+}
+
+# Settings that only the installed router knows are kept with the tools, a
+# file a stage. A stage without one runs on OpenROAD's commands alone.
+proc source_hook {stage} {
+  set hook tools/hooks/$stage.tcl
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
   }
 }

@@ -13,7 +13,9 @@ set SYNTH_MACRO_LIBS [list $kit/lib/NLDM/fakeregfile_64x64.lib]
 # The register file has a typical view alone, which serves both corners.
 set MACRO_LEFS [list $kit/lef/fakeregfile_64x64.lef]
 set SLOW_MACRO_LIBS $SYNTH_MACRO_LIBS
+set TYPICAL_MACRO_LIBS $SYNTH_MACRO_LIBS
 set FAST_MACRO_LIBS $SYNTH_MACRO_LIBS
+set ABSTRACT_BLOCKED_LAYERS {M1 M2 M3 M4 M5 M6}
 
 # FLOORPLAN
 # Placement and repair add 4.2% to the area of the scan netlist, as measured
@@ -46,3 +48,26 @@ set ASYNC_INPUTS {}
 # update has been tried on a routed pass.
 set SETUP_MARGIN 30
 set SLVT_LIMIT_PCT 25
+
+# Hold is repaired to 10 ps inside the partition, because flat timing across
+# both levels reads hold in a block a few ps worse than the block alone.
+set HOLD_MARGIN 10
+
+# CLOCK TREE
+# LVT buffers, the flow's first flavour. The slew aim leaves room under the
+# 60 ps that sign-off allows at the typical corner, and the skew bound is
+# under the 30 ps that port registers may stand from the mean.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
+set CTS_MAX_SLEW 50
+set CTS_MAX_SKEW 20
+set BALANCED_CLOCKS {}
+
+# ROUTING AND FILL
+set MIN_CLOCK_LAYER M4
+
+# Global routing keeps a quarter of every layer's tracks for pin access and
+# detailed rules.
+set ROUTING_ADJUSTMENT {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+set FILLER_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

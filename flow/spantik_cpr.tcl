@@ -14,7 +14,9 @@ set SYNTH_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib]
 # LAYOUT VIEWS
 set MACRO_LEFS [list $kit/lef/fakeram7_256x32.lef $lane_views/cpr_lane.lef]
 set SLOW_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib $lane_views/cpr_lane_slow.lib]
+set TYPICAL_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib $lane_views/cpr_lane_typical.lib]
 set FAST_MACRO_LIBS [list $kit/lib/NLDM/fakeram7_256x32.lib $lane_views/cpr_lane_fast.lib]
+set ABSTRACT_BLOCKED_LAYERS {}
 
 # FLOORPLAN
 # Lanes in a 2x2 array with the top's column between the lane columns, port
@@ -47,3 +49,24 @@ set ASYNC_INPUTS {rst_n axi_rst_n}
 # update has been tried on a routed pass.
 set SETUP_MARGIN 30
 set SLVT_LIMIT_PCT 25
+set HOLD_MARGIN 5
+
+# CLOCK TREE
+# As in the lane. axi_clk is then delayed at its root to the mean latency of
+# clk with a chain of BUFx2, which adds about 20 ps a stage at the slow corner.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
+set CTS_MAX_SLEW 50
+set CTS_MAX_SKEW 20
+set BALANCED_CLOCKS {axi_clk clk}
+set BALANCE_BUFFER BUFx2_ASAP7_75t_L
+set BALANCE_STEP 20
+
+# ROUTING AND FILL
+set MIN_CLOCK_LAYER M4
+
+# Global routing keeps a quarter of every layer's tracks for pin access and
+# detailed rules.
+set ROUTING_ADJUSTMENT {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+set FILLER_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

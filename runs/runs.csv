@@ -12,3 +12,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 06_placed_outline,spantik_cpr,detailed placement,69.3,0,not run,not run,not run,3477.8,uncommitted
 07_lane_positions,cpr_lane,detailed placement,85.0,0,not run,not run,not run,2162.2,uncommitted
 07_lane_positions,spantik_cpr,detailed placement,89.3,0,not run,not run,not run,3466.6,uncommitted
+08_lane_abstract_pins,spantik_cpr,detailed route,not recorded,not recorded,not recorded,5 tracks,1814,4204.2,uncommitted
+09_top_noise_cures,spantik_cpr,global route,44.9 (estimate),0,5.4 (estimate),5 tracks,not run,3711.6,uncommitted
+10_first_routed_pass,cpr_lane,final,62.4,0,10.0,0,0,2281.0,uncommitted
+10_first_routed_pass,spantik_cpr,final,58.3,0,5.7,5 tracks (global route),0,3711.6,uncommitted

@@ -1,6 +1,7 @@
 set results $env(RESULTS)
-source flow/cpr_lane.tcl
-read_db $results/3_place.odb
+set design $env(DESIGN)
+source flow/$design.tcl
+read_db $results/6_final.odb
 file mkdir $results/views
 
 # LIBERTY OF ONE CORNER
@@ -13,10 +14,9 @@ foreach vt {LVT SLVT} {
     read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_*.lib*]
   }
 }
-foreach lib $SLOW_MACRO_LIBS {
+foreach lib [set [string toupper $corner]_MACRO_LIBS] {
   read_liberty $lib
 }
-source $kit/setRC.tcl
 
 # CONSTRAINTS
 # The shift-mode constraints hold no case analysis, so the scan_en arcs stay
@@ -25,27 +25,32 @@ source $kit/setRC.tcl
 set sdc [open $SHIFT_SDC]
 set lines [split [read $sdc] \n]
 close $sdc
-set view_sdc [open $results/views/cpr_lane_views.sdc w]
+set view_sdc [open $results/views/${design}_views.sdc w]
 foreach line $lines {
   if {![string match set_driving_cell* $line]} {
     puts $view_sdc $line
   }
 }
 close $view_sdc
-read_sdc $results/views/cpr_lane_views.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $results/views/${design}_views.sdc
+read_spef $results/6_final_$corner.spef
 
-write_timing_model -library_name cpr_lane_$corner -cell_name cpr_lane $results/views/cpr_lane_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $results/views/${design}_$corner.lib
 
 # ABSTRACT
-# The partition keeps M1 to M6 for itself, so the abstract blocks them over
-# the whole outline, routed or not. The top crosses it on M7 alone.
+# A partition keeps its routing layers for itself, so its abstract blocks
+# them over the whole outline and the top crosses it on the layers above.
+# The blockages stop at the outline. With -bloat_occupied_layers they would
+# reach as far as the grid's via stubs past the edge and cover the pins, and
+# the top's router then reaches every pin through the blockage (812 shorts in
+# the channel).
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set tech [ord::get_db_tech]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer $ABSTRACT_BLOCKED_LAYERS {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $results/views/cpr_lane.lef
+  write_abstract_lef $results/views/$design.lef
 }
