@@ -62,25 +62,25 @@ the top. ``sym_valid_in`` also enables the clock gate of the partition's
 input register, and ``scan_en`` drives the clock gates and the delay-line
 selects directly.
 
-=================== ===== ========== ===================================================
-port                dir   width      notes
-=================== ===== ========== ===================================================
-clk                 in    1
-rst_in              in    1          synchronous core reset from the top, active high
-scan_en             in    1
-scan_in, scan_out   in,out 3
-sym_valid_in        in    1          the cycle is taken
-sym_xi_in ..        in    7P each    sym_xi_in, sym_xq_in, sym_yi_in, sym_yq_in
-tap_in              in    96         {hyy_q, hyy_i, hyx_q, hyx_i, hxy_q, hxy_i, hxx_q, hxx_i}
-rot_in              in    48         {ry_s, ry_c, rx_s, rx_c}
-level_in            in    7          decision level
-psum_out            out   56         {y_q, y_i, x_q, x_i}, 14 bits each
-err_out             out   36P        position k in [36k+35:36k]: {eyq, eyi, exq, exi}, 9 bits each
-quad_in, quad_out   in,out 4         {y, x}, 2 bits each, last position's quadrant
-fec_valid_out       out   1
-fec_xi_out ..       out   8P each    fec_xi_out, fec_xq_out, fec_yi_out, fec_yq_out
-fec_xbits_out ..    out   2P each    fec_xbits_out, fec_ybits_out
-=================== ===== ========== ===================================================
+=================== ====== ========== ===================================================
+port                dir    width      notes
+=================== ====== ========== ===================================================
+clk                 in     1
+rst_in              in     1          synchronous core reset from the top, active high
+scan_en             in     1
+scan_in, scan_out   in/out 3 
+sym_valid_in        in     1          the cycle is taken
+sym_xi_in ..        in     7P each    sym_xi_in, sym_xq_in, sym_yi_in, sym_yq_in
+tap_in              in     96         {hyy_q, hyy_i, hyx_q, hyx_i, hxy_q, hxy_i, hxx_q, hxx_i}
+rot_in              in     48         {ry_s, ry_c, rx_s, rx_c}
+level_in            in     7          decision level
+psum_out            out    56         {y_q, y_i, x_q, x_i}, 14 bits each
+err_out             out    36P        position k in [36k+35:36k]: {eyq, eyi, exq, exi}, 9 bits each
+quad_in, quad_out   in/out 4          {y, x}, 2 bits each, last position's quadrant
+fec_valid_out       out    1
+fec_xi_out ..       out    8P each    fec_xi_out, fec_xq_out, fec_yi_out, fec_yq_out
+fec_xbits_out ..    out    2P each    fec_xbits_out, fec_ybits_out
+=================== ====== ========== ===================================================
 
 The timing of each partition port is the edge given in the pipeline table of
 the specification, counted from the edge at which the top took the cycle:
@@ -114,7 +114,7 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
   an AXI reset until the core has no access in flight (see Resets in the
   specification).
 
-Responses: OKAY (00), SLVERR (10) for a table or tap access while STOPPED is
+Responses: OKAY (00), SLVERR (10) for a table access or a tap write while STOPPED is
 low and for a table write whose strobes are not all set, DECERR (11) for an
 address that maps to nothing. An access with SLVERR or DECERR changes nothing.
 Writes honour ``s_axi_wstrb`` byte by byte on registers. A write to a
@@ -146,7 +146,7 @@ offset   name            type reset      fields
 0x1C00   ROT_Y           RW              256 words, rotation table of Y
 ======== =============== ==== ========== ==================================================
 
-Unlisted bits read as 0. Tap registers read the active taps while stopped (accumulator bits
+Unlisted bits read as 0. Tap registers read the active taps at any time (accumulator bits
 [23:12]): bits [11:0] hold the real part and [15:12] its sign, bits [27:16]
 the imaginary part and [31:28] its sign. A tap write takes bits [11:0] and
 [27:16]. The phase registers read
@@ -162,7 +162,9 @@ case                               outcome
 AXI write and read in one cycle    the write is performed first, then the read
 table access while running         SLVERR, no change; the pipeline reads normally
 table access while draining        SLVERR until STOPPED is high
-tap read or write while running    SLVERR, the update loop keeps the taps
+tap write while running            SLVERR, the update loop keeps the taps
+tap read while running             the taps of that cycle, real and imaginary
+                                   parts from the same cycle
 RUN cleared and set again          STOPPED falls at once; cycles are taken again
                                    from the edge after the write takes effect
 core reset with a transfer held    the transfer completes with OKAY before reset

@@ -271,7 +271,7 @@ Run and stop
 Clearing RUN stops the taking of new cycles. STATUS.STOPPED is high when
 RUN is clear and no cycle has been taken in the last 37 cycles, so it rises
 once the last taken cycle's tap update has reached all partitions. It is
-low whenever RUN is set, and a core reset counts as a cycle long ago. A table or tap access while STOPPED is low
+low whenever RUN is set, and a core reset counts as a cycle long ago. A table access or a tap write while STOPPED is low
 completes with SLVERR and changes nothing. Tables are loaded only while
 stopped; their contents survive a core reset. After a core reset RUN and
 ADAPT are set, so processing resumes with the tables already loaded. At power
@@ -432,7 +432,8 @@ Power and IR drop
 -----------------
 
 We assume that each rail has a bump every 50 um over the block, with 16 um
-pads. M8 and M9 carry the grid from the bumps to M7 straps in the top, which
+pads, and that the two rails alternate on a 25 um checkerboard centred on the
+die. M8 and M9 carry the grid from the bumps to M7 straps in the top, which
 join the partitions' M6 supply pins. Inside a partition the grid has M1 and M2
 rails and M5 and M6 straps.
 

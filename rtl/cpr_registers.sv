@@ -91,7 +91,7 @@ module cpr_registers (
 
   assign mapped = table_access | register_hit;
 
-  assign refused = ((table_access | tap_access) & ~stopped) | (table_access & request_write & (request_strobe != 4'hF));
+  assign refused = ((table_access | tap_access & request_write) & ~stopped) | (table_access & request_write & (request_strobe != 4'hF));
   assign access_response = ~mapped ? DECERR : refused ? SLVERR : OKAY;
   assign accepted = start & mapped & ~refused;
   assign register_write = accepted & request_write & ~table_access;

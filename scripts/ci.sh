@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-$(nproc)}
+out=build/ci
+mkdir -p "$out"
+failed=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" 2>&1 | tee "$out/$name.log"; then
+        echo "== $name: passed"
+        return 0
+    fi
+    echo "== $name: FAILED"
+    failed+=("$name")
+    return 1
+}
+
+skip() {
+    echo "== $1: FAILED, not run because $2 failed"
+    failed+=("$1")
+}
+
+# FUNCTION
+step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench --out "$out/lane-function"
+step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench --out "$out/top-function"
+
+# LANE THROUGH PLACEMENT AND EQUIVALENCE
+if step lane-flow make ci-flow; then
+    step lane-early signoff run signoff/cpr_lane.toml -j "$jobs" --early build/cpr_lane/3_place.def --out "$out/lane-early"
+    step lane-floorplan env LEVEL=cpr_lane DEF=build/cpr_lane/3_place.def \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+else
+    skip lane-early lane-flow
+    skip lane-floorplan lane-flow
+fi
+
+# TOP THROUGH PLACEMENT
+# The top is placed too, since its pins, lanes and chains are held to the
+# floorplan.
+if step top-flow make spantik_cpr-place; then
+    step top-early signoff run signoff/spantik_cpr.toml -j "$jobs" --early build/spantik_cpr/3_place.def --out "$out/top-early"
+    step top-floorplan env LEVEL=spantik_cpr DEF=build/spantik_cpr/3_place.def \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+else
+    skip top-early top-flow
+    skip top-floorplan top-flow
+fi
+
+if ((${#failed[@]})); then
+    echo "ci: failed: ${failed[*]}"
+    exit 1
+fi
+echo "ci: passed"

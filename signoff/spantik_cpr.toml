@@ -1,0 +1,144 @@
+include = "signoff/spantik_cpr.limits.toml"
+design = "designs/spantik_cpr.json"
+
+# axi_clk is clk divided by two outside the block, with rising edges aligned at the pins.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/spantik_cpr/synth.v"
+def = "build/spantik_cpr/6_final.def"
+gds = "build/spantik_cpr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/spantik_cpr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spantik_cpr_shift.sdc"]
+
+# PORT BUDGETS IN SHIFT MODE
+# Data ports keep their functional budgets while the chains shift.
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "fec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+# SCAN BUDGETS
+# The scan data ports keep their shift budgets in functional mode too.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]      # the kit's model has other port names
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "cpr_lane"
+lef = "build/cpr_lane/views/cpr_lane.lef"
+gds = "build/cpr_lane/6_final.gds"
+lib = { slow = "build/cpr_lane/views/cpr_lane_slow.lib", typical = "build/cpr_lane/views/cpr_lane_typical.lib", fast = "build/cpr_lane/views/cpr_lane_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each taken through a two-flop synchronizer in its own domain"
+
+# The synchronizer flops are scan cells and shift with the rest of their chain.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive while the chains shift, and the synchronizer flops are scan cells"
+
+# POWER
+# Feed points on the M9 straps under each 16 um bump pad, one bump per rail
+# every 50 um, written by scripts/bump_sources.tcl from the placed top.
+[power]
+sources.VDD = [
+  ["M9", 34.600, 46.495],
+  ["M9", 24.600, 46.495],
+  ["M9", 34.600, 96.495],
+  ["M9", 24.600, 96.495],
+  ["M9", 54.600, 21.495],
+  ["M9", 44.600, 21.495],
+  ["M9", 54.600, 71.495],
+  ["M9", 44.600, 71.495],
+  ["M9", 84.600, 46.495],
+  ["M9", 74.600, 46.495],
+  ["M9", 84.600, 96.495],
+  ["M9", 74.600, 96.495],
+  ["M9", 104.600, 21.495],
+  ["M9", 94.600, 21.495],
+  ["M9", 104.600, 71.495],
+  ["M9", 94.600, 71.495],
+  ["M9", 134.600, 46.495],
+  ["M9", 124.600, 46.495],
+  ["M9", 134.600, 96.495],
+  ["M9", 124.600, 96.495],
+  ["M9", 154.600, 21.495],
+  ["M9", 144.600, 21.495],
+  ["M9", 154.600, 71.495],
+  ["M9", 144.600, 71.495],
+]
+sources.VSS = [
+  ["M9", 32.000, 21.495],
+  ["M9", 22.000, 21.495],
+  ["M9", 32.000, 71.495],
+  ["M9", 22.000, 71.495],
+  ["M9", 52.000, 46.495],
+  ["M9", 52.000, 96.495],
+  ["M9", 82.000, 21.495],
+  ["M9", 72.000, 21.495],
+  ["M9", 82.000, 71.495],
+  ["M9", 72.000, 71.495],
+  ["M9", 102.000, 46.495],
+  ["M9", 102.000, 96.495],
+  ["M9", 132.000, 21.495],
+  ["M9", 122.000, 21.495],
+  ["M9", 132.000, 71.495],
+  ["M9", 122.000, 71.495],
+  ["M9", 152.000, 46.495],
+  ["M9", 152.000, 96.495],
+]
+
+# Estimate until the lane's own run gives its power: 20,000 cells at the
+# sustained workload, about 0.55 uW a cell at the typical corner with a
+# quarter of the nets toggling every cycle, and the 3 mW register file.
+macro_mw.cpr_lane = 14.0
