@@ -24,7 +24,7 @@ proc area {box} {
   return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
-proc brief {names} {
+proc shortlist {names} {
   if {[llength $names] > 4} {
     return "[join [lrange $names 0 3] {, }] and [expr {[llength $names] - 4}] more"
   }
@@ -187,7 +187,7 @@ foreach {patterns wanted} $sides {
   }
   set value "[expr {$total - [llength $wrong]}] of $total"
   if {[llength $wrong]} {
-    append value ", elsewhere: [brief $wrong]"
+    append value ", elsewhere: [shortlist $wrong]"
   }
   judge "pins/$wanted" [expr {$total > 0 && [llength $wrong] == 0}] $value "[join $patterns { }] on the $wanted edge"
 }
@@ -216,7 +216,7 @@ if {$level eq "spantik_cpr"} {
     }
   }
   judge pins/lane_edges [expr {[llength $blocked] == 0}] \
-    [expr {[llength $blocked] ? [brief $blocked] : "none"}] "no pin on a lane's edge"
+    [expr {[llength $blocked] ? [shortlist $blocked] : "none"}] "no pin on a lane's edge"
 }
 
 # MACRO PLACEMENT
@@ -484,7 +484,7 @@ foreach inst $cells {
   }
 }
 judge chains/full_scan [expr {[llength $plain_flops] == 0}] \
-  "$scan_flops scan flops, [llength $plain_flops] others[expr {[llength $plain_flops] ? ": [brief $plain_flops]" : ""}]" "every flop a scan flop"
+  "$scan_flops scan flops, [llength $plain_flops] others[expr {[llength $plain_flops] ? ": [shortlist $plain_flops]" : ""}]" "every flop a scan flop"
 
 if {$level eq "cpr_lane"} {
   set own_chains $expected(LANE_SCAN_CHAINS)
@@ -547,11 +547,11 @@ for {set chain 0} {$chain < $own_chains} {incr chain} {
 }
 
 judge chains/count [expr {[llength $lengths] == $own_chains && [llength $problems] == 0}] \
-  "[llength $lengths] traced[expr {[llength $problems] ? ", [brief $problems]" : ""}]" "$own_chains chains, each of one clock domain"
+  "[llength $lengths] traced[expr {[llength $problems] ? ", [shortlist $problems]" : ""}]" "$own_chains chains, each of one clock domain"
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 judge chains/length [expr {$longest > 0 && $longest <= 500}] "[join $lengths { }] flops" "at most 500 flops a chain"
 judge chains/stitched [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops" "every scan flop on a chain"
-judge chains/ends [expr {[llength $ends] == 0}] [expr {[llength $ends] ? [brief $ends] : "none"}] "no chain ends on a synchronizer's first stage"
+judge chains/ends [expr {[llength $ends] == 0}] [expr {[llength $ends] ? [shortlist $ends] : "none"}] "no chain ends on a synchronizer's first stage"
 
 # Each lane's chains go straight to the top's scan pins, lane n taking bits
 # 9 + 3n to 11 + 3n.
@@ -575,7 +575,7 @@ if {$level eq "spantik_cpr"} {
   }
   set total [expr {$expected(LANES) * $expected(LANE_SCAN_CHAINS)}]
   judge chains/lanes [expr {[llength $lanes] == $expected(LANES) && [llength $wrong] == 0}] \
-    "[expr {[llength $lanes] * $expected(LANE_SCAN_CHAINS) - [llength $wrong] / 2}] of $total[expr {[llength $wrong] ? ", miswired: [brief $wrong]" : ""}]" \
+    "[expr {[llength $lanes] * $expected(LANE_SCAN_CHAINS) - [llength $wrong] / 2}] of $total[expr {[llength $wrong] ? ", miswired: [shortlist $wrong]" : ""}]" \
     "every lane chain wired straight to its top pins"
 }
 
