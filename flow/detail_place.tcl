@@ -11,6 +11,29 @@ estimate_parasitics -placement
 # buffer tree.
 repair_design -case_ports
 
+# PORT BUFFERS
+# An input that reaches logic other than a register or a buffer gets a buffer
+# of its own, so that the port sees one known load.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port [$bterm getName]
+  if {[lsearch -exact $CLOCK_PORTS $port] >= 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port
+      break
+    }
+  }
+}
+
 # SETUP REPAIR
 # Sizing and buffering first. Only a miss left after that may move cells to
 # SLVT, within the share that is checked below.

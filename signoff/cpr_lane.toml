@@ -16,13 +16,16 @@ name = "shift"
 sdc = ["constraints/cpr_lane_shift.sdc"]
 
 # SCAN BUDGETS
-# The scan data ports keep their shift budgets in functional mode too.
+# In shift mode the scan ports take 2 ns of the 10 ns cycle; in functional
+# mode they take the data ports' budgets below.
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]

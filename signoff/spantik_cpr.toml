@@ -37,14 +37,27 @@ input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
 
 # SCAN BUDGETS
-# The scan data ports keep their shift budgets in functional mode too.
+# In shift mode the scan ports take 2 ns of the 10 ns cycle; in functional
+# mode they take the budgets of the equalizer inputs and the FEC outputs.
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = "scan_en"
@@ -89,56 +102,66 @@ reason = "resets are held inactive while the chains shift, and the synchronizer 
 
 # POWER
 # Feed points on the M9 straps under each 16 um bump pad, one bump per rail
-# every 50 um, written by scripts/bump_sources.tcl from the placed top.
+# every 50 um, written by scripts/bump_sources.tcl from the routed top
+# (209.4 x 140.7 um).
 [power]
 sources.VDD = [
-  ["M9", 34.600, 46.495],
-  ["M9", 24.600, 46.495],
-  ["M9", 34.600, 96.495],
-  ["M9", 24.600, 96.495],
-  ["M9", 54.600, 21.495],
-  ["M9", 44.600, 21.495],
-  ["M9", 54.600, 71.495],
-  ["M9", 44.600, 71.495],
-  ["M9", 84.600, 46.495],
-  ["M9", 74.600, 46.495],
-  ["M9", 84.600, 96.495],
-  ["M9", 74.600, 96.495],
-  ["M9", 104.600, 21.495],
-  ["M9", 94.600, 21.495],
-  ["M9", 104.600, 71.495],
-  ["M9", 94.600, 71.495],
-  ["M9", 134.600, 46.495],
-  ["M9", 124.600, 46.495],
-  ["M9", 134.600, 96.495],
-  ["M9", 124.600, 96.495],
-  ["M9", 154.600, 21.495],
-  ["M9", 144.600, 21.495],
-  ["M9", 154.600, 71.495],
-  ["M9", 144.600, 71.495],
+  ["M9", 24.600, 32.835],
+  ["M9", 14.600, 32.835],
+  ["M9", 24.600, 82.835],
+  ["M9", 14.600, 82.835],
+  ["M9", 44.600, 57.835],
+  ["M9", 34.600, 57.835],
+  ["M9", 44.600, 107.835],
+  ["M9", 34.600, 107.835],
+  ["M9", 74.600, 32.835],
+  ["M9", 64.600, 32.835],
+  ["M9", 74.600, 82.835],
+  ["M9", 64.600, 82.835],
+  ["M9", 94.600, 57.835],
+  ["M9", 84.600, 57.835],
+  ["M9", 94.600, 107.835],
+  ["M9", 84.600, 107.835],
+  ["M9", 124.600, 32.835],
+  ["M9", 114.600, 32.835],
+  ["M9", 124.600, 82.835],
+  ["M9", 114.600, 82.835],
+  ["M9", 144.600, 57.835],
+  ["M9", 134.600, 57.835],
+  ["M9", 144.600, 107.835],
+  ["M9", 134.600, 107.835],
+  ["M9", 174.600, 32.835],
+  ["M9", 164.600, 32.835],
+  ["M9", 174.600, 82.835],
+  ["M9", 164.600, 82.835],
+  ["M9", 194.600, 57.835],
+  ["M9", 184.600, 57.835],
+  ["M9", 194.600, 107.835],
+  ["M9", 184.600, 107.835],
 ]
 sources.VSS = [
-  ["M9", 32.000, 21.495],
-  ["M9", 22.000, 21.495],
-  ["M9", 32.000, 71.495],
-  ["M9", 22.000, 71.495],
-  ["M9", 52.000, 46.495],
-  ["M9", 52.000, 96.495],
-  ["M9", 82.000, 21.495],
-  ["M9", 72.000, 21.495],
-  ["M9", 82.000, 71.495],
-  ["M9", 72.000, 71.495],
-  ["M9", 102.000, 46.495],
-  ["M9", 102.000, 96.495],
-  ["M9", 132.000, 21.495],
-  ["M9", 122.000, 21.495],
-  ["M9", 132.000, 71.495],
-  ["M9", 122.000, 71.495],
-  ["M9", 152.000, 46.495],
-  ["M9", 152.000, 96.495],
+  ["M9", 22.000, 57.835],
+  ["M9", 12.000, 57.835],
+  ["M9", 22.000, 107.835],
+  ["M9", 12.000, 107.835],
+  ["M9", 42.000, 32.835],
+  ["M9", 42.000, 82.835],
+  ["M9", 72.000, 57.835],
+  ["M9", 62.000, 57.835],
+  ["M9", 72.000, 107.835],
+  ["M9", 62.000, 107.835],
+  ["M9", 92.000, 32.835],
+  ["M9", 92.000, 82.835],
+  ["M9", 122.000, 57.835],
+  ["M9", 112.000, 57.835],
+  ["M9", 122.000, 107.835],
+  ["M9", 112.000, 107.835],
+  ["M9", 142.000, 32.835],
+  ["M9", 142.000, 82.835],
+  ["M9", 172.000, 57.835],
+  ["M9", 162.000, 57.835],
+  ["M9", 172.000, 107.835],
+  ["M9", 162.000, 107.835],
+  ["M9", 192.000, 32.835],
+  ["M9", 192.000, 82.835],
 ]
-
-# Estimate until the lane's own run gives its power: 20,000 cells at the
-# sustained workload, about 0.55 uW a cell at the typical corner with a
-# quarter of the nets toggling every cycle, and the 3 mW register file.
-macro_mw.cpr_lane = 14.0
