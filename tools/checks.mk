@@ -1,0 +1,74 @@
+# OWN CHECKS
+# What sign-off does not measure, on the final databases of both levels. Each
+# check runs every level and mode even after a failure, and fails at the end.
+CHECKS_DIR ?= build/checks
+CHECK_LEVELS ?= cpr_lane spantik_cpr
+CHECK_THREADS := 4
+CHECK_SEED ?= 1
+
+.PHONY: checks scan-shift flat-timing check-targets
+
+checks:
+	@failed=; \
+	for check in scan-shift flat-timing check-targets; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: passed"
+
+# SCAN SHIFT
+# The chain table and the run-time cell models come from scripts/scan_shift.tcl,
+# then Poppy shifts every chain of the final netlist in four states. Only a
+# log that ends the run with BENCH PASS and exit 0 passes.
+scan-shift:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  folder=$(CHECKS_DIR)/scan_shift/$$level; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if ! tclsh scripts/scan_shift.tcl $$level $$folder > $$folder/chains.log 2>&1; then \
+	    cat $$folder/chains.log; echo "scan-shift $$level FAIL, no bench built"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  poppy sim -f $$folder/files.f --top scan_shift_tb -nospecify --seed $(CHECK_SEED) \
+	    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $$folder/sim.log 2>&1; status=$$?; \
+	  grep -e '^chain ' -e '^BENCH' $$folder/sim.log; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$folder/sim.log; then \
+	    echo "scan-shift $$level PASS  $$folder/sim.log"; \
+	  else \
+	    tail -n 5 $$folder/sim.log; echo "scan-shift $$level FAIL  $$folder/sim.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# FLAT TIMING
+# One laypnr session a mode and corner. Any warning of the timer fails the
+# session, as in the flow's own layout steps.
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing; \
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(CHECKS_DIR)/flat_timing/flat_$${mode}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode RESULTS=$(CHECKS_DIR)/flat_timing \
+	      laypnr -threads $(CHECK_THREADS) -no_splash -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	    grep -e '^flat ' -e '^level ' -e '^top ' -e '^u_lane' -e '^crossing ' -e 'ERROR' -e '^Error' $$log; \
+	    if grep '\[WARNING STA-' $$log; then status=1; fi; \
+	    if [ $$status -eq 0 ] && grep -q "^PASS flat timing $$mode $$corner" $$log; then \
+	      echo "flat-timing $$mode $$corner PASS  $$log"; \
+	    else \
+	      echo "flat-timing $$mode $$corner FAIL  $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# TARGETS
+check-targets:
+	@mkdir -p $(CHECKS_DIR)/targets; \
+	failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  log=$(CHECKS_DIR)/targets/$$level.log; \
+	  LEVEL=$$level laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
+	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
