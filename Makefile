@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
 .DEFAULT_GOAL := all
 LEVELS := cpr_lane spantik_cpr

@@ -62,25 +62,6 @@ the top. ``sym_valid_in`` also enables the clock gate of the partition's
 input register, and ``scan_en`` drives the clock gates and the delay-line
 selects directly.
 
-port                dir   width      notes
-=================== ===== ========== ===================================================
-clk                 in    1
-rst_in              in    1          synchronous core reset from the top, active high
-scan_en             in    1
-scan_in, scan_out   in,out 4
-sym_valid_in        in    1          the cycle is taken
-sym_xi_in ..        in    7P each    sym_xi_in, sym_xq_in, sym_yi_in, sym_yq_in
-tap_in              in    96         {hyy_q, hyy_i, hyx_q, hyx_i, hxy_q, hxy_i, hxx_q, hxx_i}
-rot_in              in    48         {ry_s, ry_c, rx_s, rx_c}
-level_in            in    7          decision level
-psum_out            out   56         {y_q, y_i, x_q, x_i}, 14 bits each
-err_out             out   36P        position k in [36k+35:36k]: {eyq, eyi, exq, exi}, 9 bits each
-quad_in, quad_out   in,out 4         {y, x}, 2 bits each, last position's quadrant
-fec_valid_out       out   1
-fec_xi_out ..       out   8P each    fec_xi_out, fec_xq_out, fec_yi_out, fec_yq_out
-fec_xbits_out ..    out   2P each    fec_xbits_out, fec_ybits_out
-=================== ===== ========== ===================================================
-=======
 =================== ====== ========== ===================================================
 port                dir    width      notes
 =================== ====== ========== ===================================================

@@ -554,7 +554,7 @@ judge chains/stitched [expr {$stitched == $scan_flops}] "$stitched of $scan_flop
 judge chains/ends [expr {[llength $ends] == 0}] [expr {[llength $ends] ? [shortlist $ends] : "none"}] "no chain ends on a synchronizer's first stage"
 
 # Each lane's chains go straight to the top's scan pins, lane n taking bits
-# 9 + 3n to 11 + 3n.
+# 11 + 4n to 14 + 4n.
 if {$level eq "spantik_cpr"} {
   set wrong {}
   foreach lane $lanes {

@@ -1,0 +1,205 @@
+set level $env(LEVEL)
+set platform $env(FLOW_HOME)/platforms/asap7
+set def_file [expr {[info exists env(DEF)] ? $env(DEF) : "build/$level/6_final.def"}]
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/6_final.v"}]
+set settings_file flow/$level.tcl
+
+set results {}
+
+proc judge {item passed value target} {
+  global results
+  lappend results [list $item [expr {$passed ? "pass" : "miss"}] $value $target]
+}
+
+proc unreadable {what} {
+  puts "FAIL check_targets: $what"
+  exit 1
+}
+
+# INPUTS
+foreach file [list $def_file $netlist $settings_file] {
+  if {![file readable $file]} {
+    unreadable "$file is missing"
+  }
+}
+source $settings_file
+if {![info exists SLVT_LIMIT_PCT]} {
+  unreadable "$settings_file sets no SLVT_LIMIT_PCT"
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "spantik_cpr"} {
+  if {![file readable build/cpr_lane/views/cpr_lane.lef]} {
+    unreadable "build/cpr_lane/views/cpr_lane.lef is missing"
+  }
+  read_lef build/cpr_lane/views/cpr_lane.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+if {$block eq "NULL" || [$block getName] ne $level} {
+  unreadable "$def_file does not hold $level"
+}
+
+# STANDARD CELLS
+# Logic, buffers, flops and clock gates. Taps, fillers, decaps and macros are
+# left out, as the flow counts them.
+proc is_logic {master} {
+  return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+    && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+set cells 0
+set slvt 0
+set used {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_logic $master]} {
+    continue
+  }
+  incr cells
+  dict incr used [$master getName]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$cells == 0} {
+  unreadable "$def_file holds no standard cell"
+}
+
+# The netlist must hold the same cells as the layout, so that the figures
+# below hold for both.
+set file [open $netlist]
+set text [read $file]
+close $file
+set listed {}
+foreach {- name} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s} $text] {
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    dict incr listed $name
+  }
+}
+set differing [lsort [lmap name [lsort -unique [concat [dict keys $used] [dict keys $listed]]] {
+  set in_layout [expr {[dict exists $used $name] ? [dict get $used $name] : 0}]
+  set in_netlist [expr {[dict exists $listed $name] ? [dict get $listed $name] : 0}]
+  expr {$in_layout == $in_netlist ? [continue] : "$name ($in_layout placed, $in_netlist in the netlist)"}
+}]]
+set netlist_cells [tcl::mathop::+ 0 {*}[dict values $listed]]
+judge netlist [expr {[llength $differing] == 0}] \
+  "$cells placed, $netlist_cells in the netlist[expr {[llength $differing] ? ", differing: [join [lrange $differing 0 3] {, }]" : ""}]" \
+  "the same cells in layout and netlist"
+
+# SLVT SHARE
+set share [expr {100.0 * $slvt / $cells}]
+set value [format "%.1f%% (%d of %d cells)" $share $slvt $cells]
+judge slvt/limit [expr {$share <= 28.0}] $value "at most 28%"
+judge slvt/reserve [expr {$share <= $SLVT_LIMIT_PCT}] $value "at most $SLVT_LIMIT_PCT% before the kit update is tried"
+
+# CELLS BANNED BY THE KIT UPDATE
+# Inverting AND-OR and OR-AND cells with five or more inputs, and inverters
+# and buffers below x1, in every Vt of the kit. Only a figure for the ECO: the
+# frozen design may still hold them.
+proc inputs_of {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set banned_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(AOI\d+|OAI\d+|(?:[AO]\d+)+I)x} $name] && [inputs_of $master] >= 5} {
+      lappend banned_masters $name
+    } elseif {[regexp {^(INV|BUF|HB\d|CKINV)\w*?xp\d} $name]} {
+      lappend banned_masters $name
+    }
+  }
+}
+set kinds [lsort -unique [lmap name $banned_masters {regsub {_ASAP7_75t_\w+$} $name {}}]]
+set banned 0
+set found {}
+foreach name $banned_masters {
+  if {[dict exists $used $name]} {
+    incr banned [dict get $used $name]
+    lappend found "$name [dict get $used $name]"
+  }
+}
+lappend results [list banned figure \
+  "$banned cells[expr {[llength $found] ? ": [join $found {, }]" : ""}]" \
+  "[llength $kinds] banned cells a Vt: [join $kinds { }]"]
+
+# UPDATE LOOP LATENCY
+# The figure that the testbench prints and sign-off records in its report of
+# this level. The latest report that holds it counts.
+set reports [lsort -unique [glob -nocomplain build/signoff*/report.json build/signoff*/*/report.json]]
+set latency ""
+set source ""
+foreach report [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp "\"name\": \"$level\[^\"\]*\"" $text]} {
+    continue
+  }
+  set figures [regexp -all -inline {"bench_(?:max_)?update_loop_cycles": ([0-9.]+)} $text]
+  if {[llength $figures]} {
+    set latency [tcl::mathfunc::max {*}[lmap {- figure} $figures {set figure}]]
+    set source $report
+  }
+}
+if {$latency eq ""} {
+  judge latency 0 "not found in [llength $reports] sign-off reports under build/signoff*" "at most 40 cycles"
+} else {
+  judge latency [expr {$latency <= 40}] "[format %g $latency] cycles ($source)" "at most 40 cycles"
+}
+
+# PENDING
+# A miss listed in signoff/pending as check_targets/LEVEL/ITEM stays open and
+# does not fail the run. A listed item that passes fails, so the row goes.
+set pending {}
+if {[file readable signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^check_targets/(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
+set failed 0
+foreach result $results {
+  lassign $result item state value target
+  set key $level/$item
+  if {$state ne "figure" && [dict exists $pending $key]} {
+    if {$state eq "miss"} {
+      set state open
+    } else {
+      set state miss
+      set value "$value; nothing fails under its pending row"
+    }
+  }
+  if {$state eq "miss"} {
+    incr failed
+  }
+  puts [format "%-6s %-14s %s (%s)" [string toupper $state] $item $value $target]
+  if {$state eq "open"} {
+    puts "       open: [dict get $pending $key]"
+  }
+}
+
+if {$failed} {
+  puts "FAIL check_targets $level: $failed of [llength $results] items missed"
+  exit 1
+}
+puts "PASS check_targets $level: [llength $results] items"
