@@ -10,7 +10,7 @@ LEVELS := cpr_lane spantik_cpr
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all place route views equiv ci ci-flow images clean FORCE \
+.PHONY: all place route views handoff signoff equiv ci ci-flow images clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv)
 
 all: place equiv route views
@@ -208,6 +208,22 @@ place: cpr_lane-place spantik_cpr-place
 route: cpr_lane-route spantik_cpr-route
 
 views: cpr_lane-views spantik_cpr-views
+
+handoff: views
+
+# SIGN-OFF
+# Both levels from a clean tree, then the sign-off command on the lane first,
+# since the top's levels check reads the lane's run, then the project's own
+# checks. Every step runs, and the target fails at the end if any failed.
+signoff:
+	$(MAKE) clean
+	$(MAKE) all
+	@status=0; \
+	signoff run signoff/cpr_lane.toml || status=1; \
+	signoff run signoff/spantik_cpr.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 equiv: cpr_lane-equiv spantik_cpr-equiv
 

@@ -12,8 +12,9 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # PORT BUFFERS
-# An input that reaches logic other than a register or a buffer gets a buffer
-# of its own, so that the port sees one known load.
+# Every input but the clocks meets a buffer of its own, unless it already
+# meets buffers alone, so that the port sees one known load. The port's net is
+# then held, so that later repair cannot hang logic on it again.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -24,14 +25,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
+  set bare 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
-      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-        -buffer_name ${port}_port_buffer -net_name ${port}_port
-      break
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
     }
   }
+  if {$bare} {
+    # A bracket in an instance name reads as a bus bit in the parasitics.
+    set name [string map {[ _ ] _} $port]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port
+  }
+  set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
 
 # SETUP REPAIR

@@ -79,6 +79,12 @@ lef = "build/cpr_lane/views/cpr_lane.lef"
 gds = "build/cpr_lane/6_final.gds"
 lib = { slow = "build/cpr_lane/views/cpr_lane_slow.lib", typical = "build/cpr_lane/views/cpr_lane_typical.lib", fast = "build/cpr_lane/views/cpr_lane_fast.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned, so the byte lanes of the address are ignored as the interface specification states"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
