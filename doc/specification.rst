@@ -335,9 +335,12 @@ slave's handshake state.
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-It clears only the slave's handshake state: readys, valid responses and the
-request to the core. Configuration and traffic continue. A core access that
-was already in flight completes, and its response is discarded. The readys
+It clears only the slave's handshake state: readys, valid responses and held
+channels. Configuration and traffic continue. A transfer that the slave had
+accepted in full by the edge at which its reset takes effect, that edge
+included, is still performed in the core, and its response is discarded, so
+that no accepted write is lost. A
+write of which only the address or only the data was accepted is dropped. The readys
 stay low until the core has no access in flight. Let axi_clk edge S' be the
 first at which the AXI synchronizer's first stage samples ``axi_rst_n`` high.
 The readys are high after axi_clk edge S' + 2, or once the core access in

@@ -60,6 +60,9 @@ module cpr_axi_slave (
   logic        read_waits;
   logic        issue_write;
   logic        issue_read;
+  logic        reset_write;
+  logic        reset_read;
+  logic        issue;
   logic        pending;
   logic        ready_gate;
 
@@ -80,6 +83,15 @@ module cpr_axi_slave (
   assign read_waits = (write_address_held | write_data_held) & ~write_done;
   assign issue_write = write_address_held & write_data_held & ~write_done & ~request & ~acknowledge;
   assign issue_read = read_address_held & ~read_done & ~read_waits & ~request & ~acknowledge;
+  // An AXI reset clears the held channels, but a transfer that is complete at
+  // that edge, its last channel accepted at the edge itself included, is still
+  // issued, so that no accepted write is lost. Its answer is discarded.
+  assign reset_write = axi_reset & core_open & (write_address_held | write_address_accept)
+                     & (write_data_held | write_data_accept) & ~write_done & ~request & ~acknowledge;
+  assign reset_read = axi_reset & core_open & (read_address_held | read_address_accept) & ~read_done
+                    & ~reset_write & ~read_waits & ~request & ~acknowledge;
+  assign issue = (issue_write | issue_read) & ~axi_reset | reset_write | reset_read;
+
   assign pending = (write_address_held & write_data_held & ~write_done) | (read_address_held & ~read_done & ~read_waits) | request;
   assign slave_quiet = ~s_axi_awready & ~s_axi_wready & ~s_axi_arready & ~pending;
 
@@ -124,24 +136,24 @@ module cpr_axi_slave (
   end
 
   // CORE REQUEST
+  // With the core in reset or about to enter it as well, as at power-up, an
+  // AXI reset issues nothing and clears the request.
   always_ff @(posedge axi_clk)
-    if (axi_reset)
-      request <= 1'b0;
-    else if (issue_write | issue_read)
+    if (issue)
       request <= 1'b1;
-    else if (answer)
+    else if (answer | axi_reset & ~core_open)
       request <= 1'b0;
 
   always_ff @(posedge axi_clk)
-    if (issue_write) begin
+    if (issue_write & ~axi_reset | reset_write) begin
       request_write   <= 1'b1;
-      request_address <= write_address;
-      request_data    <= write_data;
-      request_strobe  <= write_strobe;
+      request_address <= write_address_accept ? s_axi_awaddr[12:2] : write_address;
+      request_data    <= write_data_accept ? s_axi_wdata : write_data;
+      request_strobe  <= write_data_accept ? s_axi_wstrb : write_strobe;
     end
-    else if (issue_read) begin
+    else if (issue_read & ~axi_reset | reset_read) begin
       request_write   <= 1'b0;
-      request_address <= read_address;
+      request_address <= read_address_accept ? s_axi_araddr[12:2] : read_address;
     end
 
   // RESPONSES
@@ -180,6 +192,6 @@ module cpr_axi_slave (
     end
 
   // The core answers within one core cycle, so an answer is never missing at the next axi_clk edge.
-  assert property (@(posedge axi_clk) disable iff (axi_reset !== 1'b0) (issue_write || issue_read) |=> answer);
+  assert property (@(posedge axi_clk) disable iff (axi_reset !== 1'b0) issue |=> answer);
 
 endmodule
