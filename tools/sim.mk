@@ -1,0 +1,74 @@
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+SIM_PERIOD_NS ?= 0.941
+SIM_PLUSARGS ?=
+
+BENCH_TOP := spantik_cpr_tb
+BENCH_RUNS := workload offsets bubbles latency core_reset axi_reset resets_together tables quiet_reset registers
+
+# FILE LISTS
+DESIGN_FILES = rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.v))
+BENCH_LIST := $(SIM_DIR)/bench.f
+XCHECK_LIST := $(SIM_DIR)/xcheck.f
+
+# RANDOM START
+# Only resets_together starts the design from random register values, the way the gate-level runs do.
+POPPY_RANDOM_START := --two-state=random:$(SIM_SEED) --two-state-module spantik_cpr
+VERILATOR_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
+
+POPPY_OPTIONS := --seed $(SIM_SEED) --threads $(SIM_THREADS)
+VERILATOR_OPTIONS := --binary --timing -Wno-fatal -j $(SIM_THREADS)
+
+.PHONY: sim sim-verilator xcheck sim-lists
+
+sim-lists:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(DESIGN_FILES) tb/spantik_cpr_tb.sv > $(BENCH_LIST)
+	@printf '%s\n' $(DESIGN_FILES) tb/xcheck_tb.sv > $(XCHECK_LIST)
+
+# BENCH IN POPPY
+sim: sim-lists
+	@mkdir -p $(SIM_DIR)/poppy
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=; if [ $$run = resets_together ]; then start="$(POPPY_RANDOM_START)"; fi; \
+	  log=$(SIM_DIR)/poppy/$$run.log; begin=$$(date +%s%N); \
+	  poppy sim -f $(BENCH_LIST) --top $(BENCH_TOP) $(POPPY_OPTIONS) $$start +test=$$run \
+	    $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  printf '%-16s %s %6d ms  %s\n' $$run $$verdict $$milliseconds $$log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# BENCH IN VERILATOR
+# Built and judged as the sign-off command does: the last line that Verilator itself did not print is BENCH PASS.
+$(SIM_DIR)/verilator/bench: $(DESIGN_FILES) tb/spantik_cpr_tb.sv | sim-lists
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator $(VERILATOR_OPTIONS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator -o bench \
+	  -f $(BENCH_LIST) > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+sim-verilator: sim-lists $(SIM_DIR)/verilator/bench
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=; if [ $$run = resets_together ]; then start="$(VERILATOR_RANDOM_START)"; fi; \
+	  log=$(SIM_DIR)/verilator/$$run.log; begin=$$(date +%s%N); \
+	  $(SIM_DIR)/verilator/bench $$start +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+	  if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = 'BENCH PASS' ]; then \
+	    passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  printf '%-16s %s %6d ms  %s\n' $$run $$verdict $$milliseconds $$log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# FOUR-STATE RESET CHECK
+xcheck: sim-lists
+	@mkdir -p $(SIM_DIR)/poppy
+	@poppy sim -f $(XCHECK_LIST) --top xcheck_tb $(POPPY_OPTIONS) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(SIM_DIR)/poppy/xcheck.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(SIM_DIR)/poppy/xcheck.log; then \
+	  echo "xcheck PASS  $(SIM_DIR)/poppy/xcheck.log"; \
+	else tail -n 12 $(SIM_DIR)/poppy/xcheck.log; echo "xcheck FAIL  $(SIM_DIR)/poppy/xcheck.log"; exit 1; fi
