@@ -324,7 +324,8 @@ Release: let edge S be the first edge at which the synchronizer's first stage
 samples ``rst_n`` high, and E the first even edge at or after S + 2. The core
 and the partitions leave reset at edge E + 2. The readys are high after edge
 E + 2 (unless the AXI side is in reset or busy), and the first cycle that can
-be taken is sampled at edge E + 3.
+be taken is sampled at edge E + 3. A cycle sampled at or before edge E + 2 is
+neither taken nor counted in DROP_COUNT.
 
 The minimum length of ``rst_n`` low is 16 clk cycles.
 
@@ -335,8 +336,10 @@ slave's handshake state.
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-It clears only the slave's handshake state: readys, valid responses and held
-channels. Configuration and traffic continue. A transfer that the slave had
+Let axi_clk edge A' be the first at which the AXI synchronizer's first stage
+samples ``axi_rst_n`` low. The slave's reset takes effect at axi_clk edge
+A' + 2, and the readys are low after it. It clears only the slave's
+handshake state: readys, valid responses and held channels. Configuration and traffic continue. A transfer that the slave had
 accepted in full by the edge at which its reset takes effect, that edge
 included, is still performed in the core, and its response is discarded, so
 that no accepted write is lost. A

@@ -18,9 +18,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # DELAY-LINE MEMORY
-# The register file has its supply on M4 stripes, reached by the M5 straps
-# that cross it.
+# The register file draws 3 mW through thin M4 stripes across its width. The
+# core straps cross it only twice, which left 1.3% of drop at its centre, so
+# its own grid adds M5 straps every 1.08 um over it, tied to the M6 straps.
 define_pdn_grid -name memory -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
 
 pdngen

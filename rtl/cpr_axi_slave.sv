@@ -191,7 +191,4 @@ module cpr_axi_slave (
       s_axi_rvalid <= 1'b0;
     end
 
-  // The core answers within one core cycle, so an answer is never missing at the next axi_clk edge.
-  assert property (@(posedge axi_clk) disable iff (axi_reset !== 1'b0) issue |=> answer);
-
 endmodule

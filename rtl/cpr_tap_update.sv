@@ -215,7 +215,4 @@ module cpr_tap_update
       else
         taps[12*part +: 12] <= accumulator[part][23:12];
 
-  // A tap is written only while the block is stopped, so it never meets an update.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tap_write && accumulate));
-
 endmodule

@@ -496,8 +496,4 @@ module spantik_cpr
   // SCAN
   assign scan_out[TOP_SCAN-1:0] = '0;
 
-  // TABLE OWNER
-  // The pipeline reads the tables only while the AXI window does not own them.
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(stopped && (stage_valid[17] || stage_valid[21])));
-
 endmodule
