@@ -4,15 +4,16 @@ Spantik-CPR integration notes
 Spantik-CPR is the polarization demultiplexer and carrier phase recovery of
 one 4.25 GBd DP-QPSK subcarrier. The DSP carries 16 copies of it. Each copy is
 one hard block in ASAP7, built from four identical partitions (``cpr_lane``)
-and a top (``spantik_cpr``), and runs at 1.0625 GHz. The outline is about
-223 x 148 um at the first estimate. It is fixed at RTL freeze and stays the
+and a top (``spantik_cpr``), and runs at 1.0625 GHz. The outline is
+209.4 x 140.7 um at the first routed pass (runs record 10). It is fixed at
+RTL freeze and stays the
 same through the kit update ECO, as do the pins and the memory positions. The
 block has no I/O cells, and its pins are metal shapes at its edges.
 
 Ports and clocks
 ----------------
 
-The table groups the top ports at P = 1. The Spantik-CPR interface, Top ports,
+The table groups the top ports at P = 2, the design's size. The Spantik-CPR interface, Top ports,
 gives every port with its width, bit order and timing.
 
 =========================================== ===== ================ ============
@@ -20,10 +21,10 @@ ports                                       pins  edge             clock
 =========================================== ===== ================ ============
 ``clk``, ``axi_clk``                        2     south
 ``rst_n``, ``axi_rst_n``                    2     south            asynchronous
-``eq_valid``, ``eq_*``                      113   west, M4 and M6  ``clk``
-``fec_valid``, ``fec_*``                    145   east, M4 and M6  ``clk``
+``eq_valid``, ``eq_*``                      225   west, M4 and M6  ``clk``
+``fec_valid``, ``fec_*``                    289   east, M4 and M6  ``clk``
 ``s_axi_*``                                 108   south            ``axi_clk``
-``scan_en``, ``scan_in``, ``scan_out``      43    south            both, 10 ns
+``scan_en``, ``scan_in``, ``scan_out``      55    south            both, 10 ns
 =========================================== ===== ================ ============
 
 Every data port is registered in the block next to its pin. A cycle with
@@ -107,9 +108,9 @@ The rest of the power is taken from the testbench's sustained workload.
 Scan
 ----
 
-The block has 21 scan chains with one ``scan_en``. ``scan_in`` and
-``scan_out`` bits 0 to 7 are the top's ``clk`` chains, bit 8 is its ``axi_clk``
-chain, and bits 9 + 3n to 11 + 3n are the chains of partition n. No chain
+The block has 27 scan chains with one ``scan_en``. ``scan_in`` and
+``scan_out`` bits 0 to 9 are the top's ``clk`` chains, bit 10 is its ``axi_clk``
+chain, and bits 11 + 4n to 14 + 4n are the chains of partition n. No chain
 holds more than 500 flops or mixes clock domains. Shift runs at 100 MHz, and
 ``scan_en`` must be low in functional mode. The memories are not on the chains
 and are deselected while ``scan_en`` is high.
