@@ -37,7 +37,7 @@ Findings
        (Arctangent).
      - offsets, at 0, 10 and 44 degrees, with soft values within one LSB of
        the sent point up to a multiple of 90 degrees and every bit right
-     - open
+     - closed: offsets passes in the sign-off bench check of both levels
    * - R2
      - serious
      - Lane 0 is the same block as the others and paired its first symbol
@@ -49,7 +49,7 @@ Findings
        decoded bits (Pipeline and latency).
      - bubbles, a differentially encoded PRBS with single and double bubbles,
        every position's bits against the model
-     - open
+     - closed: bubbles passes in the sign-off bench check of both levels
    * - R3
      - serious
      - At P = 1 the 10 um channel mouth holds about 104 pins on M4, against
@@ -58,7 +58,7 @@ Findings
        and M6, the port registers and the buses (Floorplan).
      - CI floorplan check of pin sides with no pin on a partition edge, and
        the top's global route with no overflow at the strips and the mouths
-     - open
+     - open: pin sides pass; the top's global route ends with 51 tracks of overflow that detailed routing clears (runs record 13)
    * - R4
      - serious
      - The top left reset at edge 2 and the lanes at edge 4, so a symbol
@@ -70,7 +70,7 @@ Findings
      - core_reset and axi_reset at the minimum length from a random start,
        with ``eq_valid`` high or an AXI access from the first cycle after
        reset
-     - open
+     - closed: core_reset and axi_reset pass in the sign-off bench check
    * - R5
      - serious
      - A table write six cycles after the stop write met the table reads of
@@ -82,7 +82,7 @@ Findings
      - tables, with traffic, a stop write and a table write back to back,
        checking SLVERR, the table contents and the outputs of the symbols in
        flight
-     - open
+     - closed: tables passes in the sign-off bench check
    * - R6
      - serious
      - Shift mode held ``scan_en`` at 1 by case analysis, so it kept one
@@ -92,7 +92,7 @@ Findings
        ``shift``. There is no ``test_mode`` pin (Modes and scan).
      - early sign-off of each placed level, then hold in ``shift`` at the
        fast corner in the first full pass
-     - open
+     - closed: shift-mode hold at the fast corner passes in both levels' sign-off (runs record 13)
    * - R7
      - serious
      - Taps and phase state sit behind clock gates that open on valid
@@ -103,7 +103,7 @@ Findings
      - four-state reset simulation, and quiet_reset from a random start with
        the minimum reset and ``eq_valid`` low, then taps and phase read back
        once the block is stopped
-     - open
+     - closed: quiet_reset and the four-state check pass
    * - R8
      - serious
      - Utilization had two definitions. 56% of the core less the macro reads
@@ -115,7 +115,7 @@ Findings
      - the project's utilization script agrees with sign-off's
        ``utilisation_pct`` on a partition and reads 56% on the frozen
        partitions
-     - open
+     - closed: the floorplan check and sign-off both read 56.2% on the frozen partition (runs record 13)
    * - R9
      - minor
      - The plan drew its own 64x64 1R1W abstract, though the kit's
@@ -123,7 +123,7 @@ Findings
      - The kit's LEF and Liberty are used, and only the behavioural model is
        written (Memories).
      - sign-off's macros check on the partition
-     - open
+     - closed: the partition's macros check passes
    * - R10
      - minor
      - P was to be chosen from first-synthesis cell counts, which leave out
@@ -131,7 +131,7 @@ Findings
      - P comes from ``placed_cells`` of the first global placement of all
        levels.
      - record of the first placement run
-     - open
+     - closed: runs records 05 and 07
    * - R11
      - minor
      - At P = 2 the block takes eight symbols per cycle while the equalizer
@@ -155,7 +155,7 @@ Findings
      - Handled. A bubble adds nothing to the window, and "For a bubble the
        state is held and nothing is produced" (Phase-jump correction).
      - bubbles at an offset of 44 degrees, every bit against the model
-     - open
+     - closed: bubbles passes in the sign-off bench check
    * - R14
      - serious
      - The top's IR-drop analysis carried no current for the four
@@ -167,7 +167,7 @@ Findings
        partition's run takes its activity from ``u_lane0`` in the top's
        workload and must pass, and the top is fed at the bump sites.
      - partition and top sign-off runs (power, ir and levels)
-     - open
+     - closed: power, ir and levels pass in both levels' sign-off (runs record 13)
    * - R15
      - serious
      - The core reset was not aligned to ``axi_clk``, so a write could be
@@ -177,7 +177,7 @@ Findings
        E + 2, when the core has left it (Resets).
      - core_reset with an AXI transfer started in each cycle around entry and
        release
-     - open
+     - closed: core_reset passes in the sign-off bench check
    * - R16
      - serious
      - The setup margin of the frozen flow covers the kit update's added wire
@@ -187,7 +187,7 @@ Findings
        on the routed database before freeze that sizes the setup margin and
        an SLVT reserve (Sizes and margins).
      - trial update before RTL freeze, then the ECO's sign-off
-     - open
+     - open: the trial update has not run
    * - R17
      - serious
      - STATUS.STOPPED rose before the last tap update, so a tap write could
@@ -198,7 +198,7 @@ Findings
        loads the accumulator, and setting RUN alone keeps the taps (Run and
        stop, Matrix update).
      - tables and registers
-     - open
+     - closed: tables and registers pass in the sign-off bench check
    * - R18
      - serious
      - The minimum length of the AXI reset ignored a core access still in
@@ -207,7 +207,7 @@ Findings
      - Handled. "The readys stay low until the core has no access in
        flight", and the old response is discarded (Resets).
      - axi_reset and resets_together with a table access in flight
-     - open
+     - closed: axi_reset and resets_together pass in the sign-off bench check
    * - R19
      - serious
      - Core reset with a write half accepted. The write address is accepted
@@ -220,7 +220,7 @@ Findings
        reset register file with OKAY. Resets needs this rule.
      - core_reset with the address and the data of one write on either side
        of the reset
-     - open
+     - closed: core_reset passes in the sign-off bench check
    * - R20
      - minor
      - Utilization was 56% at each level. Sign-off counts the four partitions
@@ -238,7 +238,7 @@ Findings
      - STOPPED is high when RUN is clear and the last taken cycle is at least
        37 cycles old. Run and stop needs this wording.
      - tables, with RUN cleared both during traffic and long after it
-     - open
+     - closed: tables passes in the sign-off bench check
    * - R22
      - minor
      - DECISION_LEVEL, STEP or ADAPT is written while RUN is set. The
@@ -248,7 +248,7 @@ Findings
        is free within a stated number of cycles, in the interface's table of
        requests that meet.
      - registers
-     - open
+     - closed: registers passes in the sign-off bench check
 
 Checked without a fault
 -----------------------

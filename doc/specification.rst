@@ -484,35 +484,37 @@ first synthesis gave about 7,300 cells per partition at P = 1 and 13,800 at
 P = 2, and the first global placement 53,100 cells in all at P = 1 against
 79,900 at P = 2. P = 2 comes nearest the planned 95,000 placed cells, so the
 design takes two positions per partition and a throughput of 8 symbols per
-polarization per cycle. The outline below is derived from the placed areas
-at P = 2.
+polarization per cycle.
+
+The outline is fixed at RTL freeze from the routed area of the first full
+pass (runs records 10 and 13). Placement, the clock tree, hold repair and
+routing added 10.0% to the partition's scan netlist (2,075 to 2,282 um²) and
+25% to the top's.
 
 ============== ========== =========== ============ =====================================
 area           width (um) height (um) area (um²)   content
 ============== ========== =========== ============ =====================================
-partition      66.10      65.34       4,319        2,160 um² of cells, taps, one register file
-top column     65.07      140.67      9,153        3,390 um² of cells, four tables
-port strip     5.99       140.67      843          pins and port registers
-channel        66.10      9.99        660          repeaters only
-die            209.25     140.67      29,435       1.49:1
+partition      68.26      66.42       4,534        cells, taps and one register file at 56%
+top column     64.42      142.83      9,201        the top's cells and four tables at 56%
+port strip     5.99       142.83      856          pins and port registers
+channel        68.26      9.99        682          repeaters only
+die            212.92     142.83      30,412       1.49:1
 ============== ========== =========== ============ =====================================
 
-Each partition core is sized for its scan netlist's cell area times the
-growth that placement and repair add (4.2%), plus the register file and the
-taps, over 0.56. The column is the top's own placed cell area (the scan
-netlist's area times 1.254) and its four tables over 0.56, spread over the
-die height. The die width is two partitions, the column and two strips, and
-its height is two partitions and the channel. The partition aspect (width
-over height, 1.02) is the one that then gives a die of 1.5:1.
+Each partition core is its scan netlist's cell area times the routed growth
+(1.10), plus the register file and the taps, over 0.56. The column is the
+top's scan netlist area times its growth (1.254) and its four tables over
+0.56, spread over the die height. The die width is two partitions, the
+column and two strips, and its height is two partitions and the channel. The
+partition aspect (width over height, 1.03) is the one that then gives a die
+of 1.5:1. The strips and the channel keep their widths, and the outline does
+not change after the freeze, in the ECO either.
 
 The four tables are 42 um tall each and do not fit in one stack in the
-140 um column (168 um). They stand in two stacks of two, each 84 um tall.
-
-The outline is fixed at RTL freeze from the routed area of the first full
-pass by the same rule, and the strips and the channel keep their widths.
+143 um column (168 um). They stand in two stacks of two, each 84 um tall.
 
 At the top, sign-off counts the four partitions as macros, so the top's
-utilization reads about 75%. This figure follows from the partition and
+utilization reads about 77%. This figure follows from the partition and
 column sizes and has no limit of its own.
 
 Pins and wires
@@ -606,6 +608,14 @@ will. It sizes two figures for the frozen flow:
 The trial also counts the instances that its repair changes besides the
 replacements, against the limit of 8%, and reports hold, because the clock
 trees slow with their wires too.
+
+RTL freeze
+----------
+
+The RTL is frozen with the first full pass, whose outline the floorplan
+scripts now hold (Sizes and margins, Outline). A later change of the RTL
+needs a reason from a report, a review or a failing test, and the run
+records name it. The kit update is taken by ECO on the frozen databases.
 
 Integration assumptions
 -----------------------

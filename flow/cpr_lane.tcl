@@ -18,14 +18,15 @@ set FAST_MACRO_LIBS $SYNTH_MACRO_LIBS
 set ABSTRACT_BLOCKED_LAYERS {M1 M2 M3 M4 M5 M6}
 
 # FLOORPLAN
-# Placement and repair add 4.2% to the area of the scan netlist, as measured
-# on the first full placement, and the core is sized for the placed cells.
-# The width over height of the lane puts four lanes (4,320 um2 each at P = 2),
-# the column (about 9,200 um2), the 6 um strips and the 10 um channel in a die
-# of 1.5:1.
+# The outline is fixed from the routed area of the first full pass: placement,
+# the clock tree, hold repair and routing add 10.0% to the area of the scan
+# netlist (2,075 to 2,282 um2), and the core is sized for the routed cells.
+# The width over height of the lane puts four lanes (4,530 um2 each), the
+# column (about 9,200 um2), the 6 um strips and the 10 um channel in a die of
+# 1.5:1.
 set CORE_UTILIZATION 0.56
-set PLACEMENT_GROWTH 1.042
-set LANE_ASPECT 1.02
+set PLACEMENT_GROWTH 1.100
+set LANE_ASPECT 1.03
 set MEMORY_HALO 2.0
 set PIN_BLOCKAGE_DEPTH 3.0
 set TAP_DISTANCE 25

@@ -40,6 +40,35 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
 
+# An output that is driven by anything but a buffer, or whose net also feeds
+# cells inside, gets a buffer that drives the port alone. The driver and the
+# inner loads move to a net of their own.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  set driver [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [string match BUF* [$driver getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set inner [odb::dbNet_create $block ${name}_inner]
+  foreach iterm $iterms {
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+}
+
 # SETUP REPAIR
 # Sizing and buffering first. Only a miss left after that may move cells to
 # SLVT, within the share that is checked below.

@@ -13,9 +13,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Rails on M1 and M2 and straps on M5 and M6 serve the column, the strips and
 # the channel; the lanes block those layers. M7 straps run north to south
 # over everything and land on the lanes' M6 pins. M8 and M9 bring the supply
-# from the bumps, one per rail every 50 um, so their 10 um pitch gives every
-# pad several straps. The M6-M7 and M8-M9 vias take a cut pitch that keeps
-# the deck's via spacing.
+# from the bumps, one per rail every 50 um. M9, which takes the bumps and is
+# thin, has straps every 5 um, since at 10 um the current of a bump spread so
+# poorly that the south-east corner dropped 2.25% (runs record 12). M8 stays
+# at 10 um, because each M7-M8 crossing is a via that M7's signals must pass.
+# The M6-M7 and M8-M9 vias take a cut pitch that keeps the deck's via spacing.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -23,7 +25,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.3 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,18 +1,22 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
-01_first_synthesis,cpr_lane,synthesis,3 (estimate),not recorded,not run,not run,not run,1028.4,uncommitted
-01_first_synthesis,spantik_cpr,synthesis,0 (estimate),not recorded,not run,not run,not run,2463.4,uncommitted
-02_lane_aspect,cpr_lane,detailed placement,45.1,0,not run,not run,not run,not recorded,uncommitted
-02_lane_aspect,spantik_cpr,floorplan,not run,not run,not run,not run,not run,not recorded,uncommitted
-03_top_pins_and_channel,spantik_cpr,detailed placement,60.2,0,not run,not run,not run,not recorded,uncommitted
-04_slvt_share,cpr_lane,detailed placement,47.2,0,not run,not run,not run,not recorded,uncommitted
-04_slvt_share,spantik_cpr,detailed placement,48.9,0,not run,not run,not run,not recorded,uncommitted
-05_first_placement,cpr_lane,detailed placement,92.6,0,not run,not run,not run,1141.1,uncommitted
-05_first_placement,spantik_cpr,detailed placement,65.2,0,not run,not run,not run,3458.6,uncommitted
-06_placed_outline,cpr_lane,detailed placement,86.4,0,not run,not run,not run,1141.1,uncommitted
-06_placed_outline,spantik_cpr,detailed placement,69.3,0,not run,not run,not run,3477.8,uncommitted
-07_lane_positions,cpr_lane,detailed placement,85.0,0,not run,not run,not run,2162.2,uncommitted
-07_lane_positions,spantik_cpr,detailed placement,89.3,0,not run,not run,not run,3466.6,uncommitted
-08_lane_abstract_pins,spantik_cpr,detailed route,not recorded,not recorded,not recorded,5 tracks,1814,4204.2,uncommitted
-09_top_noise_cures,spantik_cpr,global route,44.9 (estimate),0,5.4 (estimate),5 tracks,not run,3711.6,uncommitted
-10_first_routed_pass,cpr_lane,final,62.4,0,10.0,0,0,2281.0,uncommitted
-10_first_routed_pass,spantik_cpr,final,58.3,0,5.7,5 tracks (global route),0,3711.6,uncommitted
+01_first_synthesis,cpr_lane,synthesis,3 (estimate),not recorded,not run,not run,not run,1028.4,8291df8
+01_first_synthesis,spantik_cpr,synthesis,0 (estimate),not recorded,not run,not run,not run,2463.4,8291df8
+02_lane_aspect,cpr_lane,detailed placement,45.1,0,not run,not run,not run,not recorded,8291df8
+02_lane_aspect,spantik_cpr,floorplan,not run,not run,not run,not run,not run,not recorded,8291df8
+03_top_pins_and_channel,spantik_cpr,detailed placement,60.2,0,not run,not run,not run,not recorded,8291df8
+04_slvt_share,cpr_lane,detailed placement,47.2,0,not run,not run,not run,not recorded,8291df8
+04_slvt_share,spantik_cpr,detailed placement,48.9,0,not run,not run,not run,not recorded,8291df8
+05_first_placement,cpr_lane,detailed placement,92.6,0,not run,not run,not run,1141.1,8291df8
+05_first_placement,spantik_cpr,detailed placement,65.2,0,not run,not run,not run,3458.6,8291df8
+06_placed_outline,cpr_lane,detailed placement,86.4,0,not run,not run,not run,1141.1,8291df8
+06_placed_outline,spantik_cpr,detailed placement,69.3,0,not run,not run,not run,3477.8,8291df8
+07_lane_positions,cpr_lane,detailed placement,85.0,0,not run,not run,not run,2162.2,21857b2
+07_lane_positions,spantik_cpr,detailed placement,89.3,0,not run,not run,not run,3466.6,21857b2
+08_lane_abstract_pins,spantik_cpr,detailed route,not recorded,not recorded,not recorded,5 tracks,1814,4204.2,69e397f
+09_top_noise_cures,spantik_cpr,global route,44.9 (estimate),0,5.4 (estimate),5 tracks,not run,3711.6,69e397f
+10_first_routed_pass,cpr_lane,final,62.4,0,10.0,0,0,2281.0,69e397f
+10_first_routed_pass,spantik_cpr,final,58.3,0,5.7,5 tracks (global route),0,3711.6,69e397f
+12_first_signoff,cpr_lane,sign-off,67.5,0,9.1,0,0,2281.5,ddccc8b
+12_first_signoff,spantik_cpr,sign-off,46.3,0,0.5,5 tracks (global route),0,3720.0,ddccc8b
+13_outline_freeze,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,FREEZE
+13_outline_freeze,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,FREEZE

@@ -26,8 +26,8 @@ skip() {
 }
 
 # FUNCTION
-step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/lane-function"
-step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/top-function"
+step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/lane-function"
+step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/top-function"
 
 # LANE THROUGH PLACEMENT AND EQUIVALENCE
 if step lane-flow make ci-flow; then

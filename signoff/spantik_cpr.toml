@@ -109,65 +109,93 @@ reason = "resets are held inactive while the chains shift, and the synchronizer 
 # POWER
 # Feed points on the M9 straps under each 16 um bump pad, one bump per rail
 # every 50 um, written by scripts/bump_sources.tcl from the routed top
-# (209.4 x 140.7 um).
+# (212.9 x 142.8 um).
 [power]
 sources.VDD = [
-  ["M9", 24.600, 32.835],
-  ["M9", 14.600, 32.835],
-  ["M9", 24.600, 82.835],
-  ["M9", 14.600, 82.835],
-  ["M9", 44.600, 57.835],
-  ["M9", 34.600, 57.835],
-  ["M9", 44.600, 107.835],
-  ["M9", 34.600, 107.835],
-  ["M9", 74.600, 32.835],
-  ["M9", 64.600, 32.835],
-  ["M9", 74.600, 82.835],
-  ["M9", 64.600, 82.835],
-  ["M9", 94.600, 57.835],
-  ["M9", 84.600, 57.835],
-  ["M9", 94.600, 107.835],
-  ["M9", 84.600, 107.835],
-  ["M9", 124.600, 32.835],
-  ["M9", 114.600, 32.835],
-  ["M9", 124.600, 82.835],
-  ["M9", 114.600, 82.835],
-  ["M9", 144.600, 57.835],
-  ["M9", 134.600, 57.835],
-  ["M9", 144.600, 107.835],
-  ["M9", 134.600, 107.835],
-  ["M9", 174.600, 32.835],
-  ["M9", 164.600, 32.835],
-  ["M9", 174.600, 82.835],
-  ["M9", 164.600, 82.835],
-  ["M9", 194.600, 57.835],
-  ["M9", 184.600, 57.835],
-  ["M9", 194.600, 107.835],
-  ["M9", 184.600, 107.835],
+  ["M9", 24.600, 33.915],
+  ["M9", 14.600, 33.915],
+  ["M9", 24.600, 83.915],
+  ["M9", 14.600, 83.915],
+  ["M9", 24.600, 133.915],
+  ["M9", 14.600, 133.915],
+  ["M9", 44.600, 8.915],
+  ["M9", 44.600, 58.915],
+  ["M9", 44.600, 108.915],
+  ["M9", 74.600, 33.915],
+  ["M9", 64.600, 33.915],
+  ["M9", 74.600, 83.915],
+  ["M9", 64.600, 83.915],
+  ["M9", 74.600, 133.915],
+  ["M9", 64.600, 133.915],
+  ["M9", 94.600, 8.915],
+  ["M9", 94.600, 58.915],
+  ["M9", 94.600, 108.915],
+  ["M9", 124.600, 33.915],
+  ["M9", 114.600, 33.915],
+  ["M9", 124.600, 83.915],
+  ["M9", 114.600, 83.915],
+  ["M9", 124.600, 133.915],
+  ["M9", 114.600, 133.915],
+  ["M9", 144.600, 8.915],
+  ["M9", 144.600, 58.915],
+  ["M9", 144.600, 108.915],
+  ["M9", 174.600, 33.915],
+  ["M9", 164.600, 33.915],
+  ["M9", 174.600, 83.915],
+  ["M9", 164.600, 83.915],
+  ["M9", 174.600, 133.915],
+  ["M9", 164.600, 133.915],
+  ["M9", 194.600, 8.915],
+  ["M9", 194.600, 58.915],
+  ["M9", 194.600, 108.915],
 ]
 sources.VSS = [
-  ["M9", 22.000, 57.835],
-  ["M9", 12.000, 57.835],
-  ["M9", 22.000, 107.835],
-  ["M9", 12.000, 107.835],
-  ["M9", 42.000, 32.835],
-  ["M9", 42.000, 82.835],
-  ["M9", 72.000, 57.835],
-  ["M9", 62.000, 57.835],
-  ["M9", 72.000, 107.835],
-  ["M9", 62.000, 107.835],
-  ["M9", 92.000, 32.835],
-  ["M9", 92.000, 82.835],
-  ["M9", 122.000, 57.835],
-  ["M9", 112.000, 57.835],
-  ["M9", 122.000, 107.835],
-  ["M9", 112.000, 107.835],
-  ["M9", 142.000, 32.835],
-  ["M9", 142.000, 82.835],
-  ["M9", 172.000, 57.835],
-  ["M9", 162.000, 57.835],
-  ["M9", 172.000, 107.835],
-  ["M9", 162.000, 107.835],
-  ["M9", 192.000, 32.835],
-  ["M9", 192.000, 82.835],
+  ["M9", 22.000, 8.915],
+  ["M9", 12.000, 8.915],
+  ["M9", 22.000, 58.915],
+  ["M9", 12.000, 58.915],
+  ["M9", 22.000, 108.915],
+  ["M9", 12.000, 108.915],
+  ["M9", 52.000, 33.915],
+  ["M9", 42.000, 33.915],
+  ["M9", 52.000, 83.915],
+  ["M9", 42.000, 83.915],
+  ["M9", 52.000, 133.915],
+  ["M9", 42.000, 133.915],
+  ["M9", 72.000, 8.915],
+  ["M9", 62.000, 8.915],
+  ["M9", 72.000, 58.915],
+  ["M9", 62.000, 58.915],
+  ["M9", 72.000, 108.915],
+  ["M9", 62.000, 108.915],
+  ["M9", 102.000, 33.915],
+  ["M9", 92.000, 33.915],
+  ["M9", 102.000, 83.915],
+  ["M9", 92.000, 83.915],
+  ["M9", 102.000, 133.915],
+  ["M9", 92.000, 133.915],
+  ["M9", 122.000, 8.915],
+  ["M9", 112.000, 8.915],
+  ["M9", 122.000, 58.915],
+  ["M9", 112.000, 58.915],
+  ["M9", 122.000, 108.915],
+  ["M9", 112.000, 108.915],
+  ["M9", 152.000, 33.915],
+  ["M9", 142.000, 33.915],
+  ["M9", 152.000, 83.915],
+  ["M9", 142.000, 83.915],
+  ["M9", 152.000, 133.915],
+  ["M9", 142.000, 133.915],
+  ["M9", 172.000, 8.915],
+  ["M9", 162.000, 8.915],
+  ["M9", 172.000, 58.915],
+  ["M9", 162.000, 58.915],
+  ["M9", 172.000, 108.915],
+  ["M9", 162.000, 108.915],
+  ["M9", 202.000, 33.915],
+  ["M9", 192.000, 33.915],
+  ["M9", 202.000, 83.915],
+  ["M9", 192.000, 83.915],
+  ["M9", 202.000, 133.915],
+  ["M9", 192.000, 133.915],
 ]

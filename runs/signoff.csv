@@ -1,0 +1,32 @@
+name,figure,value
+cpr_lane,bench_port_latency_cycles,32
+cpr_lane,bench_symbols_per_cycle,8
+cpr_lane,bench_update_loop_cycles,35
+cpr_lane,cell_area_um2,2290.59
+cpr_lane,core_area_um2,4533.56
+cpr_lane,die_area_um2,4533.56
+cpr_lane,excepted_endpoints,0
+cpr_lane,exceptions,1
+cpr_lane,hold_slack_ns,0.009239
+cpr_lane,period_ns,0.941
+cpr_lane,power_mw,12.5921
+cpr_lane,setup_slack_ns,0.06071
+cpr_lane,synth_cells,13818
+cpr_lane,timed_endpoints,8429
+cpr_lane,wire_length_um,75346.4
+spantik_cpr,bench_port_latency_cycles,32
+spantik_cpr,bench_symbols_per_cycle,8
+spantik_cpr,bench_update_loop_cycles,35
+spantik_cpr,cell_area_um2,3678.13
+spantik_cpr,core_area_um2,30411.6
+spantik_cpr,die_area_um2,30411.6
+spantik_cpr,excepted_endpoints,8
+spantik_cpr,exceptions,5
+spantik_cpr,hold_slack_ns,0.006404
+spantik_cpr,max_delays_ns,0.941
+spantik_cpr,period_ns,0.941
+spantik_cpr,power_mw,80.9042
+spantik_cpr,setup_slack_ns,0.055267
+spantik_cpr,synth_cells,17684
+spantik_cpr,timed_endpoints,24981
+spantik_cpr,wire_length_um,259717
