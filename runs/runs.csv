@@ -18,5 +18,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 10_first_routed_pass,spantik_cpr,final,58.3,0,5.7,5 tracks (global route),0,3711.6,69e397f
 12_first_signoff,cpr_lane,sign-off,67.5,0,9.1,0,0,2281.5,ddccc8b
 12_first_signoff,spantik_cpr,sign-off,46.3,0,0.5,5 tracks (global route),0,3720.0,ddccc8b
-13_outline_freeze,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,FREEZE
-13_outline_freeze,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,FREEZE
+13_outline_freeze,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,d036a86
+13_outline_freeze,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,d036a86
