@@ -20,7 +20,9 @@ top column                   65.23 um         64.42 um
 die                          209.41 x 140.67  212.92 x 142.83
 ============================ ================ ================
 
-Sign-off, both levels from a clean tree::
+Sign-off of both levels, on the databases that the flow of commit d036a86
+built in a new build folder (its last stages rebuilt by make after the
+grid and buffer changes)::
 
   SIGNOFF PASS cpr_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
   SIGNOFF PASS spantik_cpr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
