@@ -7,6 +7,9 @@ read_db $results/3_place.odb
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    # The flow holds every port net against repair, which also stops the
+    # port from being taken off, so the hold is released in this copy.
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }
