@@ -110,9 +110,24 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # Standard cells, taps and macros over the core, without fill or decap, as
 # the sign-off counts it.
+# The outline is sized for the routed area, so a placed layout, before the
+# clock tree, hold repair and routing, reads up to 4 points less.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / [area $core]}]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {$level eq "cpr_lane"} {
-  judge utilization [expr {abs($utilization - 56.0) <= 1.0}] [format "%.1f%%" $utilization] "56 +- 1%"
+  judge sizing [expr {abs($CORE_UTILIZATION - 0.56) < 1e-6}] $CORE_UTILIZATION "the flow sizes the core at 0.56"
+  if {$routed} {
+    judge utilization [expr {abs($utilization - 56.0) <= 1.0}] [format "%.1f%% routed" $utilization] "56 +- 1%"
+  } else {
+    judge utilization [expr {$utilization >= 52.0 && $utilization <= 57.0}] [format "%.1f%% placed" $utilization] \
+      "52 to 57% before the tree and routing, 56 +- 1% routed"
+  }
 } else {
   set lane_area 0.0
   foreach lane $lanes {
