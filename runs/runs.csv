@@ -20,3 +20,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 12_first_signoff,spantik_cpr,sign-off,46.3,0,0.5,5 tracks (global route),0,3720.0,ddccc8b
 13_outline_freeze,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,d036a86
 13_outline_freeze,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,d036a86
+14_clean_rebuild,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,3dad1e8
+14_clean_rebuild,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,3dad1e8
