@@ -5,15 +5,22 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 LEVELS := cpr_lane spantik_cpr
 
+# An ECO level is built in a folder of its own by its level's flow, with the
+# updated kit.
+ECO_LEVELS := $(addsuffix _eco,$(LEVELS))
+level_design = $(patsubst %_eco,%,$(1))
+level_env = $(if $(filter %_eco,$(1)),KIT=update)
+
 # One tool runs at a time, so that the flow keeps to its thread count.
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
 .PHONY: all place route views handoff signoff equiv ci ci-flow images clean FORCE \
-  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv)
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
+  eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 
-all: place equiv route views
+all: place equiv route views eco
 
 # RTL
 RTL_cpr_lane := rtl/spantik_pkg.sv rtl/cpr_clock_gate.sv rtl/cpr_delay_ram.sv \
@@ -24,13 +31,21 @@ RTL_spantik_cpr := rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(w
 # Besides these, a stage reads the database of the stage before it. The top
 # is placed with the abstract and timing views of the routed lane, and its
 # GDS takes in the lane's.
-SETTINGS = flow/$*.tcl constraints/$*_func.sdc constraints/$*_shift.sdc flow/setup.tcl flow/checks.tcl tools/tools.mk \
-  $(wildcard tools/hooks/*.tcl)
+# An ECO stage also reads the updated kit.
+settings = flow/$(call level_design,$(1)).tcl constraints/$(call level_design,$(1))_func.sdc \
+  constraints/$(call level_design,$(1))_shift.sdc flow/kit.tcl flow/setup.tcl flow/checks.tcl tools/tools.mk \
+  $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco,$(1)),build/kit_update/banned.txt)
+SETTINGS = $(call settings,$*)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
+ECO_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_eco/,$(LANE_VIEWS))
 VIEWS_cpr_lane :=
 VIEWS_spantik_cpr := $(LANE_VIEWS)
+VIEWS_cpr_lane_eco :=
+VIEWS_spantik_cpr_eco := $(ECO_LANE_VIEWS)
 BLOCK_GDS_cpr_lane :=
 BLOCK_GDS_spantik_cpr := build/cpr_lane/6_final.gds
+BLOCK_GDS_cpr_lane_eco :=
+BLOCK_GDS_spantik_cpr_eco := build/cpr_lane_eco/6_final.gds
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -69,7 +84,11 @@ build/%/stamps/final: build/%/5_3_fill.odb flow/final.tcl flow/final_timing.tcl 
 	$(stamp)
 build/%/stamps/gds: build/%/6_final.def $$(BLOCK_GDS_$$*) $$(SETTINGS) FORCE
 	$(stamp)
-build/%/stamps/views: build/%/6_final.odb flow/views.tcl flow/%.tcl constraints/%_shift.sdc tools/tools.mk FORCE
+build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
+	$(stamp)
+build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
+	$(stamp)
+build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -95,6 +114,12 @@ build/%/3_chains.odb: build/%/stamps/chains
 build/%/3_place.odb: build/%/stamps/place
 	$(call layout,$*,flow/detail_place.tcl,3_place)
 
+# KIT UPDATE
+# The updated kit is built from the installed one by script, and never
+# committed.
+build/kit_update/banned.txt: build/kit_update/stamp
+	python3 scripts/kit_update.py --platform $(PLATFORM) --out $(@D)
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan_en held low.
 build/%/equiv.pass: build/%/stamps/equiv
@@ -119,6 +144,13 @@ build/%/5_2_route.odb: build/%/stamps/route
 build/%/5_3_fill.odb: build/%/stamps/fill
 	$(call layout,$*,flow/fill.tcl,5_3_fill)
 
+# KIT-UPDATE ECO
+# The ECO starts from the level's final database, with the updated kit. It
+# writes its result where the fill stage would, so that the final stages,
+# the GDS and the views are made as for the frozen level.
+build/%_eco/5_3_fill.odb: build/%_eco/stamps/eco
+	$(call layout,$*_eco,flow/eco.tcl,5_eco)
+
 # FINAL DATABASE, PARASITICS AND TIMING
 # Timing is reported at the slow and fast corners with the extracted
 # parasitics, one mode a session.
@@ -140,11 +172,13 @@ TECH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 MACRO_LEFS_cpr_lane := $(PLATFORM)/lef/fakeregfile_64x64.lef
 MACRO_LEFS_spantik_cpr := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane/views/cpr_lane.lef
+MACRO_LEFS_cpr_lane_eco := $(MACRO_LEFS_cpr_lane)
+MACRO_LEFS_spantik_cpr_eco := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_eco/views/cpr_lane.lef
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output build/$*/klayout.lyt --lef-files $(TECH_LEFS) $(MACRO_LEFS_$*) --reference-dir build/$*
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(call level_design,$*) -rd in_def=build/$*/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=build/$*/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/$*/6_final_gds.log 2>&1 || { tail -20 build/$*/6_final_gds.log; exit 1; }
@@ -159,21 +193,24 @@ build/%/views.done: build/%/stamps/views
 	$(call layout,$*,flow/views.tcl,views_fast,CORNER=fast)
 	@touch $@
 $(LANE_VIEWS): build/cpr_lane/views.done ;
+$(ECO_LANE_VIEWS): build/cpr_lane_eco/views.done ;
 
 # HAND-OFF
 # GDS, abstract, Liberty and SPEF of each corner, netlist, SDC of each mode
-# and the pin placement that the flow wrote.
+# and the pin placement that the flow wrote. An ECO level's files keep the
+# design's name in a folder of their own.
 build/handoff/%/done: build/%/6_final.gds build/%/views.done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp build/$*/6_final.gds $(@D)/$*.gds
-	cp build/$*/6_final.v $(@D)/$*.v
-	cp build/$*/6_final.pins $(@D)/$*.pins
-	cp build/$*/views/$*.lef $(@D)/$*.lef
+	design=$(call level_design,$*); \
+	cp build/$*/6_final.gds $(@D)/$$design.gds && \
+	cp build/$*/6_final.v $(@D)/$$design.v && \
+	cp build/$*/6_final.pins $(@D)/$$design.pins && \
+	cp build/$*/views/$$design.lef $(@D)/$$design.lef && \
 	for corner in slow typical fast; do \
-	  cp build/$*/views/$*_$$corner.lib $(@D)/$*_$$corner.lib; \
-	  cp build/$*/6_final_$$corner.spef $(@D)/$*_$$corner.spef; \
-	done
-	for mode in func shift; do cp build/$*/6_final_$$mode.sdc $(@D)/$*_$$mode.sdc; done
+	  cp build/$*/views/$${design}_$$corner.lib $(@D)/$${design}_$$corner.lib && \
+	  cp build/$*/6_final_$$corner.spef $(@D)/$${design}_$$corner.spef || exit 1; \
+	done && \
+	for mode in func shift; do cp build/$*/6_final_$$mode.sdc $(@D)/$${design}_$$mode.sdc || exit 1; done
 	@touch $@
 
 # PICTURES
@@ -197,8 +234,8 @@ doc/images/%_routed.png: build/%/6_final.def flow/picture.tcl
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
-$(foreach level,$(LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
 $(foreach level,$(LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
 lane-%: cpr_lane-% ;
 top-%: spantik_cpr-% ;
@@ -209,12 +246,15 @@ route: cpr_lane-route spantik_cpr-route
 
 views: cpr_lane-views spantik_cpr-views
 
-handoff: views
+eco: $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
+
+handoff: views eco
 
 # SIGN-OFF
-# Both levels from a clean tree, then the sign-off command on the lane first,
-# since the top's levels check reads the lane's run, then the project's own
-# checks. Every step runs, and the target fails at the end if any failed.
+# Both levels and their ECOs from a clean tree, then the sign-off command on
+# each lane ahead of its top, since the top's levels check reads the lane's
+# run, then the project's own checks. Every step runs, and the target fails at
+# the end if any failed.
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
@@ -222,6 +262,9 @@ signoff:
 	signoff run signoff/cpr_lane.toml || status=1; \
 	signoff run signoff/spantik_cpr.toml || status=1; \
 	$(MAKE) checks || status=1; \
+	signoff run signoff/cpr_lane_eco.toml || status=1; \
+	signoff run signoff/spantik_cpr_eco.toml || status=1; \
+	$(MAKE) checks ECO=1 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 
@@ -236,6 +279,6 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) handoff)
+	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) handoff kit_update)
 
 FORCE:

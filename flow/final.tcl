@@ -24,7 +24,7 @@ write_pin_placement $results/6_final.pins
 # EXTRACTION
 # The platform has one set of extraction rules. Each corner gets its own file
 # from it, so that the views name the corner that they serve.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $RCX_RULES
 foreach corner {slow typical fast} {
   write_spef $results/6_final_$corner.spef
 }

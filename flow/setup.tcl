@@ -5,7 +5,7 @@ define_corners slow fast
 foreach {corner pvt} {slow SS fast FF} {
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_*.lib*]
+      read_liberty -corner $corner [glob $LIBERTY_DIR/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_*.lib*]
     }
   }
   foreach lib [set [string toupper $corner]_MACRO_LIBS] {
@@ -14,7 +14,7 @@ foreach {corner pvt} {slow SS fast FF} {
 }
 
 # WIRES
-source $kit/setRC.tcl
+source $RC_SCRIPT
 
 # CELL CHOICE
 # The same flops and sizes are barred as in synthesis, so that repair never

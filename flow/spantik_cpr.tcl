@@ -1,5 +1,7 @@
-set kit $::env(FLOW_HOME)/platforms/asap7
-set lane_views build/cpr_lane/views
+source flow/kit.tcl
+
+# The ECO of the top is built on the lane's ECO.
+set lane_views [expr {$KIT_UPDATE ? "build/cpr_lane_eco/views" : "build/cpr_lane/views"}]
 
 # CONSTRAINTS
 set FUNC_SDC constraints/spantik_cpr_func.sdc
@@ -45,11 +47,17 @@ set ASYNC_INPUTS {rst_n axi_rst_n}
 
 # REPAIR
 # Setup is repaired to 30 ps of slack, the margin that the specification sets
-# for the kit update, and SLVT stays 3 points under its 28% cap until the
-# update has been tried on a routed pass.
+# for the kit update. The update's trial needed no SLVT, and the flow keeps
+# its own limit 3 points under the 28% cap.
 set SETUP_MARGIN 30
 set SLVT_LIMIT_PCT 25
 set HOLD_MARGIN 5
+
+# KIT-UPDATE ECO
+# As in the lane. Hold at the top is what flat timing reads, so it needs no
+# margin beyond the flow's own.
+set ECO_SETUP_MARGIN 10
+set ECO_HOLD_MARGIN 2
 
 # CLOCK TREE
 # As in the lane. axi_clk is then delayed at its root to the mean latency of

@@ -11,7 +11,7 @@ set corner $env(CORNER)
 set pvt [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_*.lib*]
+    read_liberty [glob $LIBERTY_DIR/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_*.lib*]
   }
 }
 foreach lib [set [string toupper $corner]_MACRO_LIBS] {

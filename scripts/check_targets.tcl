@@ -98,11 +98,12 @@ judge netlist [expr {[llength $differing] == 0}] \
 set share [expr {100.0 * $slvt / $cells}]
 set value [format "%.1f%% (%d of %d cells)" $share $slvt $cells]
 judge slvt/limit [expr {$share <= 28.0}] $value "at most 28%"
-judge slvt/reserve [expr {$share <= $SLVT_LIMIT_PCT}] $value "at most $SLVT_LIMIT_PCT% before the kit update is tried"
+judge slvt/reserve [expr {$share <= $SLVT_LIMIT_PCT}] $value "at most $SLVT_LIMIT_PCT%, the flow's own limit"
 
 # CELLS BANNED BY THE KIT UPDATE
 # Inverting AND-OR and OR-AND cells with five or more inputs, and inverters
-# and buffers below x1, in every Vt of the kit. Only a figure for the ECO: the
+# and buffers below x1, in every Vt of the kit. Under the updated kit (KIT set
+# to update) none may remain. Otherwise the count is only a figure, since the
 # frozen design may still hold them.
 proc inputs_of {master} {
   set count 0
@@ -134,9 +135,12 @@ foreach name $banned_masters {
     lappend found "$name [dict get $used $name]"
   }
 }
-lappend results [list banned figure \
-  "$banned cells[expr {[llength $found] ? ": [join $found {, }]" : ""}]" \
-  "[llength $kinds] banned cells a Vt: [join $kinds { }]"]
+set banned_value "$banned cells[expr {[llength $found] ? ": [join $found {, }]" : ""}]"
+if {[info exists env(KIT)] && $env(KIT) eq "update"} {
+  judge banned [expr {$banned == 0}] $banned_value "none of the [llength $kinds] banned cells a Vt"
+} else {
+  lappend results [list banned figure $banned_value "[llength $kinds] banned cells a Vt: [join $kinds { }]"]
+}
 
 # UPDATE LOOP LATENCY
 # The figure that the testbench prints and sign-off records in its report of

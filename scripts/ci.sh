@@ -51,6 +51,13 @@ else
     skip top-floorplan top-flow
 fi
 
+# KIT UPDATE
+# The updated kit is built from the installed one, and the ECO
+# configurations are held to the locked limits.
+step kit-update make build/kit_update/banned.txt
+step lane-eco-lock signoff run signoff/cpr_lane_eco.toml --only lock --out "$out/lane-eco-lock"
+step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock --out "$out/top-eco-lock"
+
 if ((${#failed[@]})); then
     echo "ci: failed: ${failed[*]}"
     exit 1
