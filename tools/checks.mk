@@ -1,7 +1,10 @@
 # OWN CHECKS
 # What sign-off does not measure, on the final databases of both levels. Each
 # check runs every level and mode even after a failure, and fails at the end.
-CHECKS_DIR ?= build/checks
+# With ECO=1 the same checks read the ECO levels' results.
+ECO ?=
+RESULT := $(if $(ECO),_eco)
+CHECKS_DIR ?= build/checks$(RESULT)
 CHECK_LEVELS ?= cpr_lane spantik_cpr
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
@@ -25,7 +28,8 @@ scan-shift:
 	for level in $(CHECK_LEVELS); do \
 	  folder=$(CHECKS_DIR)/scan_shift/$$level; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if ! tclsh scripts/scan_shift.tcl $$level $$folder > $$folder/chains.log 2>&1; then \
+	  if ! NETLIST=build/$${level}$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(RESULT)/6_final.v \
+	    tclsh scripts/scan_shift.tcl $$level $$folder > $$folder/chains.log 2>&1; then \
 	    cat $$folder/chains.log; echo "scan-shift $$level FAIL, no bench built"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  poppy sim -f $$folder/files.f --top scan_shift_tb -nospecify --seed $(CHECK_SEED) \
@@ -49,6 +53,9 @@ flat-timing:
 	  for corner in slow fast; do \
 	    log=$(CHECKS_DIR)/flat_timing/flat_$${mode}_$$corner.log; \
 	    CORNER=$$corner MODE=$$mode RESULTS=$(CHECKS_DIR)/flat_timing \
+	      TOP_NETLIST=build/spantik_cpr$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(RESULT)/6_final.v \
+	      TOP_SPEF=build/spantik_cpr$(RESULT)/6_final_$$corner.spef LANE_SPEF=build/cpr_lane$(RESULT)/6_final_$$corner.spef \
+	      TOP_SDC=build/spantik_cpr$(RESULT)/6_final_$$mode.sdc \
 	      laypnr -threads $(CHECK_THREADS) -no_splash -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
 	    grep -e '^flat ' -e '^level ' -e '^top ' -e '^u_lane' -e '^crossing ' -e 'ERROR' -e '^Error' $$log; \
 	    if grep '\[WARNING STA-' $$log; then status=1; fi; \
@@ -67,7 +74,7 @@ check-targets:
 	failed=0; \
 	for level in $(CHECK_LEVELS); do \
 	  log=$(CHECKS_DIR)/targets/$$level.log; \
-	  LEVEL=$$level laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
+	  LEVEL=$$level $(if $(ECO),KIT=update) DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
 	done; \

@@ -19,7 +19,8 @@ define synthesize
 endef
 
 # LAYOUT
-# $(call layout,LEVEL,SCRIPT,LOG) runs a flow/ script. A warning of the timer
+# $(call layout,LEVEL,SCRIPT,LOG) runs a flow/ script, for an ECO level with
+# its level's design and the updated kit. A warning of the timer
 # fails the stage, since it names a constraint that matches nothing or does
 # nothing. Two are expected: STA-1140 says that a macro with a single view is
 # read into both corners, and STA-3793 that scan_en, held by case analysis,
@@ -28,7 +29,7 @@ ALLOWED_WARNINGS := STA-1140 STA-3793
 
 define layout
 	@mkdir -p build/$(1)
-	DESIGN=$(1) RESULTS=build/$(1) $(4) laypnr -threads $(THREADS) -no_splash -exit $(2) \
+	DESIGN=$(call level_design,$(1)) RESULTS=build/$(1) $(call level_env,$(1)) $(4) laypnr -threads $(THREADS) -no_splash -exit $(2) \
 	  > build/$(1)/$(3).log 2>&1 || { tail -30 build/$(1)/$(3).log; exit 1; }
 	@! grep '\[WARNING STA-' build/$(1)/$(3).log | grep -v $(foreach code,$(ALLOWED_WARNINGS),-e $(code))
 endef
