@@ -14,6 +14,22 @@ cpr_lane,setup_slack_ns,0.06071
 cpr_lane,synth_cells,13818
 cpr_lane,timed_endpoints,8429
 cpr_lane,wire_length_um,75346.4
+cpr_lane_eco,bench_port_latency_cycles,32
+cpr_lane_eco,bench_symbols_per_cycle,8
+cpr_lane_eco,bench_update_loop_cycles,35
+cpr_lane_eco,cell_area_um2,2290.59
+cpr_lane_eco,core_area_um2,4533.56
+cpr_lane_eco,die_area_um2,4533.56
+cpr_lane_eco,eco_changed_cells_pct,0
+cpr_lane_eco,excepted_endpoints,0
+cpr_lane_eco,exceptions,1
+cpr_lane_eco,hold_slack_ns,0.009557
+cpr_lane_eco,period_ns,0.941
+cpr_lane_eco,power_mw,12.6148
+cpr_lane_eco,setup_slack_ns,0.057997
+cpr_lane_eco,synth_cells,13818
+cpr_lane_eco,timed_endpoints,8429
+cpr_lane_eco,wire_length_um,75346.4
 spantik_cpr,bench_port_latency_cycles,32
 spantik_cpr,bench_symbols_per_cycle,8
 spantik_cpr,bench_update_loop_cycles,35
@@ -30,3 +46,20 @@ spantik_cpr,setup_slack_ns,0.055267
 spantik_cpr,synth_cells,17684
 spantik_cpr,timed_endpoints,24981
 spantik_cpr,wire_length_um,259717
+spantik_cpr_eco,bench_port_latency_cycles,32
+spantik_cpr_eco,bench_symbols_per_cycle,8
+spantik_cpr_eco,bench_update_loop_cycles,35
+spantik_cpr_eco,cell_area_um2,3678.13
+spantik_cpr_eco,core_area_um2,30411.6
+spantik_cpr_eco,die_area_um2,30411.6
+spantik_cpr_eco,eco_changed_cells_pct,0
+spantik_cpr_eco,excepted_endpoints,8
+spantik_cpr_eco,exceptions,5
+spantik_cpr_eco,hold_slack_ns,0.006571
+spantik_cpr_eco,max_delays_ns,0.941
+spantik_cpr_eco,period_ns,0.941
+spantik_cpr_eco,power_mw,81.0779
+spantik_cpr_eco,setup_slack_ns,0.052154
+spantik_cpr_eco,synth_cells,17684
+spantik_cpr_eco,timed_endpoints,24981
+spantik_cpr_eco,wire_length_um,259717

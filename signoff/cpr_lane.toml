@@ -1,62 +1,6 @@
-include = "signoff/cpr_lane.limits.toml"
-design = "designs/cpr_lane.json"
+include = ["signoff/cpr_lane.limits.toml", "signoff/cpr_lane_common.toml"]
 
 [files]
 synth = "build/cpr_lane/synth.v"
 def = "build/cpr_lane/6_final.def"
 gds = "build/cpr_lane/6_final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cpr_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cpr_lane_shift.sdc"]
-
-# SCAN BUDGETS
-# In shift mode the scan ports take 2 ns of the 10 ns cycle; in functional
-# mode they take the data ports' budgets below.
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-# PORT BUDGETS
-# Every port is registered here and in the top, and the top's side of the net
-# takes 500 ps of the cycle, as the Spantik-CPR specification (Partition and
-# scan budgets) sets it. Shift mode keeps the same budgets.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-# MACROS
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]      # the kit's model has other port names
-
-# The lane is simulated inside the top's testbench, whose RTL holds the tables.
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
