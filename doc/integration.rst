@@ -134,7 +134,9 @@ pin order      the pin order that the layout was built with
 ============== =================================================
 
 The ECO views must be timed and extracted with the updated kit, because the
-block was signed off with it.
+block was signed off with it. ``make handoff`` writes the frozen views of each
+level to ``build/handoff/LEVEL`` and the ECO views to
+``build/handoff/LEVEL_eco``, with the design's name in every file name.
 
 Neither memory (``fakeregfile_64x64`` and ``fakeram7_256x32``) has a layout.
 The GDS holds empty cells in their place, and DRC and LVS take them as black

@@ -609,6 +609,15 @@ The trial also counts the instances that its repair changes besides the
 replacements, against the limit of 8%, and reports hold, because the clock
 trees slow with their wires too.
 
+The trial ran after RTL freeze, on the frozen databases, as the ECO stage
+itself (runs record 15). Neither level holds a banned cell, since synthesis
+and repair never use cells below x1 and no five-input AOI or OAI cell was
+mapped. The added wire capacitance costs 3.3 ps of setup in the lane and
+3.6 ps at the top at SS, and hold moves by less than 1 ps. So the setup
+margin stays at 30 ps and the SLVT reserve is 0%. The flow keeps its own
+SLVT limit of 25%, and the frozen shares are 13.1% in the lane and 6.5% at the
+top.
+
 RTL freeze
 ----------
 
@@ -616,6 +625,36 @@ The RTL is frozen with the first full pass, whose outline the floorplan
 scripts now hold (Sizes and margins, Outline). A later change of the RTL
 needs a reason from a report, a review or a failing test, and the run
 records name it. The kit update is taken by ECO on the frozen databases.
+
+Kit-update ECO
+--------------
+
+The update is built by script from the installed kit into the build folder
+and is never committed. Its Liberty files have no banned cell, and its layer
+RC and extraction rules carry the raised capacitance, in the coupling and
+fringe terms of every table for M1 to M7. Resistance is unchanged.
+
+The ECO starts from each level's frozen database, lane first, because the
+top's ECO reads the lane's ECO views. It then takes these steps:
+
+- Banned cells are replaced. A buffer or inverter below x1 becomes the
+  smallest permitted one of its Vt. A banned AOI or OAI cell becomes its
+  AND-OR or OR-AND twin and an INVx1, and a banned cell without a twin stops
+  the ECO.
+- The routed database is extracted with the updated rules and timed at SS
+  and FF.
+- Timing is repaired only where setup is under 10 ps or hold under the
+  level's margin (5 ps in the lane, 2 ps at the top). Unchanged cells are then
+  locked while the placer legalizes new and resized cells, the nets on those
+  cells lose their wires, and the router takes them again incrementally.
+- The final database, the parasitics of each corner, the GDS and the views
+  are written as for the frozen level, with the updated kit.
+
+Outline, pins and memory positions never move, and at most 8% of the
+standard-cell instances may change besides the replacements. The ECO
+databases are signed off under the updated kit. Their sign-off compares the
+netlist with the frozen one, and keeps ports, cells, connections and the
+clock tree as they were.
 
 Integration assumptions
 -----------------------
