@@ -53,10 +53,11 @@ fi
 
 # KIT UPDATE
 # The updated kit is built from the installed one, and the ECO
-# configurations are held to the locked limits.
+# configurations are read with their design check, and held to the locked
+# limits where the lock is at hand.
 step kit-update make build/kit_update/banned.txt
-step lane-eco-lock signoff run signoff/cpr_lane_eco.toml --only lock --out "$out/lane-eco-lock"
-step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock --out "$out/top-eco-lock"
+step lane-eco-lock signoff run signoff/cpr_lane_eco.toml --only lock,design --out "$out/lane-eco-lock"
+step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock,design --out "$out/top-eco-lock"
 
 if ((${#failed[@]})); then
     echo "ci: failed: ${failed[*]}"
