@@ -43,7 +43,8 @@
       "+test=resets_together +verilator+rand+reset+2 +verilator+seed+1",
       "+test=tables",
       "+test=quiet_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,10 +103,12 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
   are accepted independently; each ready falls once its channel is accepted,
   and both stay low until the write response has been taken.
 - A read is accepted only while no write address or data is held, and a
-  write only while no read is held. When the write and read address channels
-  are both valid in one cycle in which all readys are high, both are
-  accepted and the read is performed after the write, so a read of the
-  address being written returns the new value.
+  write only while no read is held. When the read address and a write channel
+  are valid in one cycle in which all readys are high, both are accepted, the
+  other channel of that write is still accepted while the read waits, and the
+  read is performed after the write, so a read of the address being written
+  returns the new value. That read is answered once the write has been
+  performed, whether or not its write response has been taken.
 - The response comes at least two axi_clk cycles after acceptance, with
   ``s_axi_bvalid`` or ``s_axi_rvalid`` held until taken. Read data is 0 with
   any response other than OKAY.
@@ -160,6 +162,14 @@ Requests that meet
 case                               outcome
 ================================== ==================================================
 AXI write and read in one cycle    the write is performed first, then the read
+write data later than its address, the data is still accepted and the read
+with a read accepted together      waits for the write, then returns the new value
+write response left waiting, with  the read is answered without waiting for
+a read accepted together           ``s_axi_bready``
+read offered while a write         not accepted until that response is taken
+response waits
+read response left waiting         held until taken, and no other transfer is
+                                   accepted before that
 table access while running         SLVERR, no change; the pipeline reads normally
 table access while draining        SLVERR until STOPPED is high
 tap write while running            SLVERR, the update loop keeps the taps

@@ -371,6 +371,16 @@ of ``cpr_lane``), wired at the top straight to top-level scan ports. In the RTL
 the scan outputs are tied low; the flow stitches the chains by location after
 the first global placement.
 
+In functional mode a gate opens only for an edge at which its registers take
+a taken cycle (or a tap write, for the tap accumulators), and in every cycle
+of a core reset. Registers behind a gate therefore hold their values through
+bubbles and while the block is stopped, which the power figure of the
+sustained workload depends on. Once no taken cycle is in flight, no gated
+clock pulses until the next taken cycle, tap write or core reset. Register
+reads and an AXI reset alone open no gate. A core reset of the minimum
+length gives every gated register at least one edge, also with ``eq_valid``
+low.
+
 Memories
 --------
 

@@ -283,6 +283,68 @@ def quiet():
                     snr_db=30.0, flags=FLAG_CORE_RESET, regs=regs)]
 
 
+# Point pairs whose fourth powers cancel exactly with the reset taps (z = 2e).
+# A cycle made of such pairs adds nothing to the window though its symbols are
+# not zero, so a window of five of them is empty and its soft values still show
+# the rotation factor that the empty window gives.
+CANCELLING_PAIRS = (((0, 58), (41, 41)), ((0, -58), (-41, -41)),
+                    ((61, 10), (36, 50)), ((-61, -10), (-36, -50)))
+
+
+def cancelling_cycle(rng):
+    """Inputs of one cycle, shaped as one cycle of the stimulus, whose partial sums are zero."""
+    fields = np.zeros((4, POSITIONS), dtype=np.int64)
+    for pol in range(2):
+        order = rng.permutation(POSITIONS)
+        for pair in range(POSITIONS // 2):
+            first, second = CANCELLING_PAIRS[int(rng.integers(0, len(CANCELLING_PAIRS)))]
+            for point, position in zip((first, second), order[2 * pair:2 * pair + 2]):
+                fields[2 * pol][position] = point[0]
+                fields[2 * pol + 1][position] = point[1]
+    return fields
+
+
+def empty_window_segment(rng, transmitter):
+    """Traffic at a few carrier phases, broken by runs of cancelling cycles and bubbles."""
+    kinds = []
+    phases = []
+    for block, degrees in enumerate((33.0, 51.0, 77.0, 14.0, 62.0, 28.0, 40.0, 86.0)):
+        for run in (3, 5, 8, 6):
+            traffic = int(rng.integers(14, 24))
+            kinds += ["traffic"] * traffic
+            phases += [degrees] * traffic
+            if (block + run) % 3 == 0:
+                kinds += ["bubble"] * 2
+                phases += [degrees] * 2
+            kinds += ["cancel"] * run
+            phases += [degrees] * run
+    kinds = np.array(kinds)
+    valid = kinds != "bubble"
+
+    item = segment(valid, transmitter, rng, snr_db=30.0, flags=FLAG_CORE_RESET,
+                   phase_track=lambda index: [np.repeat(np.array(phases)[valid], POSITIONS)[index]] * 2,
+                   regs=[(cpr.ADDR_CONTROL, 1)])
+    for cycle in np.flatnonzero(kinds == "cancel"):
+        item["stimulus"][:, cycle, :] = cancelling_cycle(rng)
+    item["kinds"] = np.concatenate([kinds, np.array(["bubble"] * DRAIN_CYCLES)])
+    return item
+
+
+def phases():
+    rng = np.random.default_rng(1008)
+    transmitter = Transmitter()
+    cycles = 1200
+
+    # X turns forwards and Y backwards through a little more than a full turn
+    def track(index):
+        progress = index / (cycles * POSITIONS)
+        return [10.0 + 400.0 * progress, -10.0 - 400.0 * progress]
+
+    ramp = segment(np.ones(cycles, dtype=bool), transmitter, rng, phase_track=track, mixing=5.0,
+                   snr_db=25.0, flags=FLAG_CORE_RESET)
+    return [ramp, empty_window_segment(rng, transmitter)]
+
+
 # SELF-CHECKS
 def check_offsets(items):
     passed = True
@@ -356,6 +418,53 @@ def check_latency(items):
     return verdict
 
 
+def window_sums(item):
+    """S(t) of each cycle and polarization, with the reset taps."""
+    model = cpr.CprModel()
+    taps = model.taps()
+    sums = np.zeros((len(item["valid"]), 2, 2), dtype=np.int64)
+    for cycle in np.flatnonzero(item["valid"]):
+        outputs = [[], []]
+        for position in range(POSITIONS):
+            ex = tuple(int(item["stimulus"][bus][cycle, position]) for bus in (0, 1))
+            ey = tuple(int(item["stimulus"][bus][cycle, position]) for bus in (2, 3))
+            outputs[0].append(cpr.matrix_output(taps["xx"], taps["xy"], ex, ey))
+            outputs[1].append(cpr.matrix_output(taps["yx"], taps["yy"], ex, ey))
+        sums[cycle] = [model.window_sum(outputs[pol]) for pol in range(2)]
+    return sums
+
+
+def check_phases(items):
+    ramp, empty = items
+    passed = True
+    for pol, name in enumerate("XY"):
+        quadrants = sorted({cycle.phase[pol] >> 10 for cycle in ramp["results"]})
+        verdict = quadrants == [0, 1, 2, 3]
+        print(f"  ramp: phase state of {name} in quadrants {quadrants}: {'PASS' if verdict else 'FAIL'}")
+        passed &= verdict
+    errors = bit_errors(ramp, skip_first=True)
+    print(f"  ramp: decoded bits after the first symbol: {errors} errors: {'PASS' if errors == 0 else 'FAIL'}")
+    passed &= errors == 0
+
+    # Empty windows must be taken cycles, some just before a window that is not empty and some
+    # just after one, so that the flag of an empty window is seen from both sides.
+    sums = window_sums(empty)
+    cancelling = empty["kinds"] == "cancel"
+    if np.any(sums[cancelling]):
+        print("  empty windows: a cancelling cycle has a partial sum: FAIL")
+        return False
+    padded = np.concatenate([np.zeros((2, 2, 2), dtype=np.int64), sums, np.zeros((4, 2, 2), dtype=np.int64)])
+    windows = np.array([padded[cycle:cycle + 5].sum(axis=0) for cycle in range(len(sums) + 2)])
+    empty_now = ~windows.any(axis=(1, 2))
+    taken = empty["valid"]
+    before = int(np.count_nonzero(taken & empty_now[:-2] & ~empty_now[2:]))
+    after = int(np.count_nonzero(taken & ~empty_now[:-2] & empty_now[2:]))
+    verdict = before >= 8 and after >= 8
+    print(f"  empty windows: {int(np.count_nonzero(taken & empty_now[:-2]))} taken, {before} two cycles before "
+          f"a full window, {after} full ones two cycles before an empty one: {'PASS' if verdict else 'FAIL'}")
+    return passed and verdict
+
+
 SCENARIOS = {
     "workload": (workload, None),
     "offsets": (offsets, check_offsets),
@@ -364,6 +473,7 @@ SCENARIOS = {
     "resets": (resets, None),
     "reload": (reload, None),
     "quiet": (quiet, None),
+    "phases": (phases, check_phases),
 }
 
 

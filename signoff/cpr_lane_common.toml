@@ -48,6 +48,27 @@ model = ["sim/fakeregfile_64x64.v"]      # the kit's model has other port names
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+# CLOCK-GATE BENCH
+# The top's clock-gate bench, with the rest of the top's RTL as the main bench
+# has it. It counts for coverage and mutants only.
+[[extra_bench]]
+top = "clock_gate_tb"
+files = [
+  "rtl/cpr_arctangent.sv",
+  "rtl/cpr_axi_slave.sv",
+  "rtl/cpr_phase_track.sv",
+  "rtl/cpr_registers.sv",
+  "rtl/cpr_reset_control.sv",
+  "rtl/cpr_rotation.sv",
+  "rtl/cpr_sync.sv",
+  "rtl/cpr_table_ram.sv",
+  "rtl/cpr_tap_update.sv",
+  "rtl/cpr_window.sv",
+  "rtl/spantik_cpr.sv",
+  "tb/clock_gate_tb.sv",
+]
+plusargs = ["+test=gates", "+test=gates +verilator+rand+reset+2 +verilator+seed+3"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
