@@ -25,6 +25,12 @@ skip() {
     failed+=("$1")
 }
 
+# REFERENCE MODEL
+# The model's own tests, then the generator, whose output must equal the
+# committed cases.
+step model-tests python3 -m unittest discover -s model -p 'test_*.py'
+step cases-current scripts/check_cases.sh
+
 # FUNCTION
 step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/lane-function"
 step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/top-function"
