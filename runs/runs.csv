@@ -24,3 +24,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 14_clean_rebuild,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,3dad1e8
 15_kit_update_eco,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,aee0ce4
 15_kit_update_eco,spantik_cpr_eco,sign-off,52.2,0,6.6,51 tracks (global route),0,3678.1,aee0ce4
+16_tests_and_full_signoff,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,fdc69e7
+16_tests_and_full_signoff,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,fdc69e7
+16_tests_and_full_signoff,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,fdc69e7
+16_tests_and_full_signoff,spantik_cpr_eco,sign-off,52.2,0,6.6,51 tracks (global route),0,3678.1,fdc69e7
