@@ -58,7 +58,9 @@ Findings
        and M6, the port registers and the buses (Floorplan).
      - CI floorplan check of pin sides with no pin on a partition edge, and
        the top's global route with no overflow at the strips and the mouths
-     - open: pin sides pass; the top's global route ends with 51 tracks of overflow that detailed routing clears (runs record 13)
+     - open: pin sides pass; the top's global route ends with 51 tracks of
+       overflow, in the column and in the western channel, that detailed
+       routing clears (runs records 13 and 16)
    * - R4
      - serious
      - The top left reset at edge 2 and the lanes at edge 4, so a symbol
