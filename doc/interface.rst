@@ -177,7 +177,10 @@ tap read while running             the taps of that cycle, real and imaginary
                                    parts from the same cycle
 RUN cleared and set again          STOPPED falls at once; cycles are taken again
                                    from the edge after the write takes effect
-core reset with a transfer held    the transfer completes with OKAY before reset
+core reset with a transfer held    the transfer completes with OKAY before reset;
+                                   a read delays the reset as a write does, until
+                                   its response is raised (see Resets in the
+                                   specification)
 core reset with half a write       the slave holds the accepted channel and takes
                                    the other after reset; the write is performed
                                    on the reset register file with OKAY

@@ -320,6 +320,13 @@ its other channel once the readys rise, and is performed on the reset
 register file with OKAY. The core enters reset only after that access has
 finished, and no later than 16 cycles after A.
 
+With the AXI side out of reset, the core and the partitions enter reset at
+edge H + 2. H is the first even edge at or after A + 2 at which the readys
+have been low since edge H - 2 and every transfer accepted in full, a read as
+well as a write, has raised its response (``s_axi_bvalid`` or
+``s_axi_rvalid``) at an earlier edge. A cycle taken at edge t reaches the
+``fec_`` ports if t + 32 is at most H + 2, and is dropped otherwise.
+
 Release: let edge S be the first edge at which the synchronizer's first stage
 samples ``rst_n`` high, and E the first even edge at or after S + 2. The core
 and the partitions leave reset at edge E + 2. The readys are high after edge
@@ -380,6 +387,11 @@ clock pulses until the next taken cycle, tap write or core reset. Register
 reads and an AXI reset alone open no gate. A core reset of the minimum
 length gives every gated register at least one edge, also with ``eq_valid``
 low.
+
+While the block is stopped, the address and write-data inputs of the tables
+change at most once for each AXI transfer, whether or not it accesses a table,
+and hold still between transfers. Idle tables therefore do not switch on their
+inputs.
 
 Memories
 --------
