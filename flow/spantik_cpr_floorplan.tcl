@@ -90,17 +90,18 @@ foreach {name x y orientation} [list \
 # TABLE MEMORIES
 # The four tables stand back to back in two columns on the column's centre
 # line, around the channel where the estimate and the rotation logic sit.
-# Their pins, all on one side, face the lanes.
+# Their pins, all on one side, face the lanes. The memories block M1 to M4,
+# so the pairs stand apart by the channel's height between their halos, and
+# the channel's buses cross the column between them.
 set memory_master [[lindex $memories 0] getMaster]
 set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
 set centre_x [expr {$strip + $lane_width + $column / 2}]
-set centre_y [expr {$height / 2}]
 set gap [expr {2 * $MACRO_HALO}]
 set pair_left [expr {$centre_x - $memory_width - $gap / 2}]
 set pair_right [expr {$centre_x + $gap / 2}]
-set lower [expr {$centre_y - $memory_height - $gap / 2}]
-set upper [expr {$centre_y + $gap / 2}]
+set lower [expr {$lane_height - $MACRO_HALO - $memory_height}]
+set upper [expr {$north + $MACRO_HALO}]
 foreach name [lsort [lmap inst $memories {$inst getName}]] \
   {x y orientation} [list $pair_left $lower R0 $pair_right $lower MY $pair_left $upper R0 $pair_right $upper MY] {
   set inst [$block findInst $name]
