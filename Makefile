@@ -76,7 +76,7 @@ build/%/stamps/cts: build/%/3_place.odb flow/clock_tree.tcl flow/shift_hold.tcl 
 	$(stamp)
 build/%/stamps/grt: build/%/4_cts.odb flow/global_route.tcl $$(SETTINGS) FORCE
 	$(stamp)
-build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl $$(SETTINGS) FORCE
+build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl flow/eco_round.tcl $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/fill: build/%/5_2_route.odb flow/fill.tcl $$(SETTINGS) FORCE
 	$(stamp)
@@ -86,7 +86,7 @@ build/%/stamps/gds: build/%/6_final.def $$(BLOCK_GDS_$$*) $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
 	$(stamp)
-build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
+build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)

@@ -53,6 +53,7 @@ set SLVT_LIMIT_PCT 25
 # Hold is repaired to 10 ps inside the partition, because flat timing across
 # both levels reads hold in a block a few ps worse than the block alone.
 set HOLD_MARGIN 10
+set ROUTED_HOLD_MARGIN 5
 
 # KIT-UPDATE ECO
 # The ECO repairs only what the updated kit breaks. Its setup margin covers

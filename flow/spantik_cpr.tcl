@@ -52,6 +52,7 @@ set ASYNC_INPUTS {rst_n axi_rst_n}
 set SETUP_MARGIN 30
 set SLVT_LIMIT_PCT 25
 set HOLD_MARGIN 5
+set ROUTED_HOLD_MARGIN 5
 
 # KIT-UPDATE ECO
 # As in the lane. Hold at the top is what flat timing reads, so it needs no
