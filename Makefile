@@ -254,16 +254,19 @@ handoff: views eco
 # Both levels and their ECOs from a clean tree, then the sign-off command on
 # each lane ahead of its top, since the top's levels check reads the lane's
 # run, then the project's own checks. Every step runs, and the target fails at
-# the end if any failed.
+# the end if any failed. With RECORD=1 the runs write their figures to
+# runs/signoff.csv.
+RECORD_FLAG := $(if $(RECORD),--record)
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
 	@status=0; \
-	signoff run signoff/cpr_lane.toml || status=1; \
-	signoff run signoff/spantik_cpr.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/cpr_lane.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/spantik_cpr.toml || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/cpr_lane_eco.toml || status=1; \
-	signoff run signoff/spantik_cpr_eco.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/cpr_lane_eco.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/spantik_cpr_eco.toml || status=1; \
 	$(MAKE) checks ECO=1 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status

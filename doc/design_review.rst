@@ -58,9 +58,11 @@ Findings
        and M6, the port registers and the buses (Floorplan).
      - CI floorplan check of pin sides with no pin on a partition edge, and
        the top's global route with no overflow at the strips and the mouths
-     - open: pin sides pass; the top's global route ends with 51 tracks of
-       overflow, in the column and in the western channel, that detailed
-       routing clears (runs records 13 and 16)
+     - open: pin sides pass and no overflow lies in a strip. With the tables
+       placed apart by the channel the top's global route ends with 8 tracks
+       of overflow instead of 51, on M2 and M4 where the M5 straps' via
+       stacks cross the column near both mouths (7) and the western channel
+       (1). Detailed routing clears them (runs record 17)
    * - R4
      - serious
      - The top left reset at edge 2 and the lanes at edge 4, so a symbol

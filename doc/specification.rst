@@ -521,7 +521,12 @@ of 1.5:1. The strips and the channel keep their widths, and the outline does
 not change after the freeze, in the ECO either.
 
 The four tables are 42 um tall each and do not fit in one stack in the
-143 um column (168 um). They stand in two stacks of two, each 84 um tall.
+143 um column (168 um). They stand in two columns of two, with one table of
+each column south of the channel and one north of it. The tables block M1 to
+M4, so the pairs keep the channel's full height free between their halos,
+and the channel's wires cross the column on every horizontal layer. With the
+pairs only their halos apart, the top's global route overflowed where the
+channel met them (runs record 17).
 
 At the top, sign-off counts the four partitions as macros, so the top's
 utilization reads about 77%. This figure follows from the partition and
@@ -626,7 +631,8 @@ mapped. The added wire capacitance costs 3.3 ps of setup in the lane and
 3.6 ps at the top at SS, and hold moves by less than 1 ps. So the setup
 margin stays at 30 ps and the SLVT reserve is 0%. The flow keeps its own
 SLVT limit of 25%, and the frozen shares are 13.1% in the lane and 6.5% at the
-top.
+top. With the tables placed apart by the channel (runs record 17), the
+update costs the top 6.2 ps, and its SLVT share is 6.8%.
 
 RTL freeze
 ----------

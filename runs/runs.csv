@@ -28,3 +28,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 16_tests_and_full_signoff,spantik_cpr,sign-off,55.3,0,6.4,51 tracks (global route),0,3678.1,fdc69e7
 16_tests_and_full_signoff,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,fdc69e7
 16_tests_and_full_signoff,spantik_cpr_eco,sign-off,52.2,0,6.6,51 tracks (global route),0,3678.1,fdc69e7
+17_table_placement,spantik_cpr,global route,50.6 (estimate),0,6.9 (estimate),8 tracks,not run,3738.2,a81dae9
+17_table_placement,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,a81dae9
+17_table_placement,spantik_cpr,sign-off,52.2,0,7.4,8 tracks (global route),0,3751.3,a81dae9
+17_table_placement,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,a81dae9
+17_table_placement,spantik_cpr_eco,sign-off,49.6,0,7.5,8 tracks (global route),0,3751.3,a81dae9
