@@ -76,7 +76,7 @@ build/%/stamps/cts: build/%/3_place.odb flow/clock_tree.tcl flow/shift_hold.tcl 
 	$(stamp)
 build/%/stamps/grt: build/%/4_cts.odb flow/global_route.tcl $$(SETTINGS) FORCE
 	$(stamp)
-build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl $$(SETTINGS) FORCE
+build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl flow/eco_round.tcl $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/fill: build/%/5_2_route.odb flow/fill.tcl $$(SETTINGS) FORCE
 	$(stamp)
@@ -86,7 +86,7 @@ build/%/stamps/gds: build/%/6_final.def $$(BLOCK_GDS_$$*) $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
 	$(stamp)
-build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
+build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
@@ -254,16 +254,19 @@ handoff: views eco
 # Both levels and their ECOs from a clean tree, then the sign-off command on
 # each lane ahead of its top, since the top's levels check reads the lane's
 # run, then the project's own checks. Every step runs, and the target fails at
-# the end if any failed.
+# the end if any failed. With RECORD=1 the runs write their figures to
+# runs/signoff.csv.
+RECORD_FLAG := $(if $(RECORD),--record)
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
 	@status=0; \
-	signoff run signoff/cpr_lane.toml || status=1; \
-	signoff run signoff/spantik_cpr.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/cpr_lane.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/spantik_cpr.toml || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/cpr_lane_eco.toml || status=1; \
-	signoff run signoff/spantik_cpr_eco.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/cpr_lane_eco.toml || status=1; \
+	signoff run $(RECORD_FLAG) signoff/spantik_cpr_eco.toml || status=1; \
 	$(MAKE) checks ECO=1 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
