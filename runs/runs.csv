@@ -33,3 +33,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 17_table_placement,spantik_cpr,sign-off,52.2,0,7.4,8 tracks (global route),0,3751.3,a81dae9
 17_table_placement,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,a81dae9
 17_table_placement,spantik_cpr_eco,sign-off,49.6,0,7.5,8 tracks (global route),0,3751.3,a81dae9
+18_entry_and_idle_tables,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,4337fd9
+18_entry_and_idle_tables,spantik_cpr,sign-off,52.2,0,7.4,8 tracks (global route),0,3751.3,4337fd9
+18_entry_and_idle_tables,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,4337fd9
+18_entry_and_idle_tables,spantik_cpr_eco,sign-off,49.6,0,7.5,8 tracks (global route),0,3751.3,4337fd9
