@@ -313,7 +313,7 @@ contents.
 
 Entry: let edge A be the first edge at which the synchronizer's first stage
 samples ``rst_n`` low. The AXI readys are low after the first even edge at or
-after A + 4 at the latest. A transfer accepted before that completes its
+after A + 2. A transfer accepted before that completes its
 access and returns OKAY. A write of which only the address or only the data
 has been accepted by then is held by the slave across the core reset, takes
 its other channel once the readys rise, and is performed on the reset

@@ -80,10 +80,21 @@ mutated design is read flat, so no bench can bind to the register. It is
 listed, not answered by a test.
 
 The new entry rule is stated and checked only with ``axi_rst_n`` high, and
-the table-input rule only while the block is stopped. The specification's
-entry sentence that the readys are low "after the first even edge at or
-after A + 4 at the latest" is looser than the design, which drops them at
-the first even edge at or after A + 2, and the bench tests the looser bound.
+the table-input rule only while the block is stopped.
+
+The specification had the readys low "after the first even edge at or after
+A + 4 at the latest", looser than the design, which drops them after the
+first even edge at or after A + 2. After this run the specification and the
+bench took A + 2. The bench checks of both levels pass with it under the
+sign-off command (``--only lock,design,bench``), and the tighter bound was
+seen to fail on a patched copy of the slave whose readys fall one axi_clk
+cycle late, which the bench before passed::
+
+  ERROR edge 350 (resets_together sweep kind 0 offset -5): address accepted at edge 334, transfer at 334, core reset from 329, E = 348
+
+The core reset run's own ready check did not fail on that copy, only the
+sweep of the resets_together run. Coverage and mutants were not run again
+after this change.
 
 CI passed at the same commit from a fresh clone with an empty HOME, in 27.7
 minutes with four jobs while the sign-off run used the rest of the machine.
