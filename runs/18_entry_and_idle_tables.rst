@@ -77,7 +77,8 @@ bubble it loads the value it holds, and while stopped it loads the words
 that AXI table reads return, which the partitions' rotation registers, on
 gated clocks, never take. No output and no macro pin sees it, and the
 mutated design is read flat, so no bench can bind to the register. It is
-listed, not answered by a test.
+listed, not answered by a test. CI at commit af18999, alone on the
+machine, left it a survivor too (top control mutants 95.0%).
 
 The new entry rule is stated and checked only with ``axi_rst_n`` high, and
 the table-input rule only while the block is stopped.
@@ -93,8 +94,9 @@ cycle late, which the bench before passed::
   ERROR edge 350 (resets_together sweep kind 0 offset -5): address accepted at edge 334, transfer at 334, core reset from 329, E = 348
 
 The core reset run's own ready check did not fail on that copy, only the
-sweep of the resets_together run. Coverage and mutants were not run again
-after this change.
+sweep of the resets_together run. CI then passed at commit af18999 in 16.7
+minutes with eight jobs, with the mutant and coverage figures unchanged
+(lane 100% and 100%, top 100% and 95.0%, mutant 91 the only survivor).
 
 CI passed at the same commit from a fresh clone with an empty HOME, in 27.7
 minutes with four jobs while the sign-off run used the rest of the machine.
