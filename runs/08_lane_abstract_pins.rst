@@ -3,10 +3,8 @@ Lane abstract and the top's channel
 
 The first detailed route of the top, against the views of the routed lane,
 did not converge. It stopped after its iterations with 1,814 violations,
-and extraction then refused the layout::
-
-  [INFO DRT-0199]   Number of violations = 1814.
-  [ERROR RCX-0577] 26 faults of the layout; no parasitics are kept.
+and extraction then refused the layout with 26 faults and kept no
+parasitics (the log lines are in tools/).
 
 Of the 1,814 markers 812 were shorts, 540 end-of-line keep-outs and 115 cut
 spacings, almost all on M6, M5 and V6. They lay in four bands along the

@@ -3,10 +3,9 @@ Buffers on nets over the lanes
 
 With the abstract fixed (08_lane_abstract_pins), the top's global route stage
 grew from 23,835 cells after the clock tree to 31,693. Electrical repair on
-the global routes reported::
-
-  [INFO RSZ-9972] Found 6559 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 6074 buffers in 5929 nets.
+the global routes found 6,559 nets into or over the lanes that it treated
+as needing sharper edges, and inserted 6,074 buffers in 5,929 of them (the
+log lines are in tools/).
 
 No slew, capacitance or fanout limit was broken on those nets. At placement
 the same repair had found 27 of them.

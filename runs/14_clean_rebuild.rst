@@ -10,7 +10,7 @@ four-state reset check. The whole target took 18 minutes and passed::
   SIGNOFF PASS cpr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
   SIGNOFF PASS spantik_cpr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
+  xcheck PASS
 
 The record check compares every main figure with runs/signoff.csv and
 passed at both levels (17 and 18 items), so the figures of record 13 stand.

@@ -35,7 +35,7 @@ and the four-state reset check. It took 37 minutes and passed::
   SIGNOFF PASS cpr_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS spantik_cpr_eco: 31 passed; not applicable: antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
+  xcheck PASS
 
 The record check passed in all four runs, so the figures of records 13 and 15
 stand. The workload and its power did not change.

@@ -10,11 +10,10 @@ on M2 and M4.
 
 The floorplan now places one pair south of the channel and one north of it,
 with the channel's full height free between their halos. The outline, the
-lanes, the pins and the tables' orientations are unchanged. From the log of
-the global-route stage::
-
-  before  [INFO GRT-9010] 51 gcell edges exceed the adjusted capacity by 51 tracks; all have free tracks.
-  after   [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+lanes, the pins and the tables' orientations are unchanged. The global
+route's overflow fell from 51 tracks on 51 gcell edges to 8 tracks on 8
+edges, all against the adjusted capacity with free tracks left on each (the
+log lines are in tools/).
 
 The eight edges that remain are all on M2 and M4, and each lies in a gcell
 that an M5 strap of the top's grid crosses: one in the western channel, two
@@ -45,7 +44,7 @@ a81dae9 and passed in 44 minutes::
   SIGNOFF PASS cpr_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS spantik_cpr_eco: 31 passed; not applicable: antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
+  xcheck PASS
 
 The lane's layout is the one of record 16, byte for byte in its final DEF.
 The record check passed in all four runs, since every main figure stayed

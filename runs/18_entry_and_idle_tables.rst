@@ -45,7 +45,7 @@ beside it::
   SIGNOFF PASS cpr_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS spantik_cpr_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
+  xcheck PASS
 
 With ``--record`` the record check writes the figures and compares nothing,
 so it reads not applicable. Every layout figure equals record 17's: setup
