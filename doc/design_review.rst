@@ -62,7 +62,10 @@ Findings
        placed apart by the channel the top's global route ends with 8 tracks
        of overflow instead of 51, on M2 and M4 where the M5 straps' via
        stacks cross the column near both mouths (7) and the western channel
-       (1). Detailed routing clears them (runs record 17)
+       (1). Detailed routing clears them (runs record 17). Fewer via
+       stacks in the channel left 1 track but failed the static drop (4.28%),
+       and cutting the M6 straps across the column raised the overflow, so
+       the grid stays as it is (runs record 19)
    * - R4
      - serious
      - The top left reset at edge 2 and the lanes at edge 4, so a symbol

@@ -37,3 +37,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 18_entry_and_idle_tables,spantik_cpr,sign-off,52.2,0,7.4,8 tracks (global route),0,3751.3,4337fd9
 18_entry_and_idle_tables,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,4337fd9
 18_entry_and_idle_tables,spantik_cpr_eco,sign-off,49.6,0,7.5,8 tracks (global route),0,3751.3,4337fd9
+19_channel_grid_trials,spantik_cpr,global route (fewer via stacks),47.0,0,5.9,1 track (global route),not run,3715.5,e273bd9
+19_channel_grid_trials,spantik_cpr,routed (fewer via stacks),57.4,0,8.3,1 track (global route),0,3715.5,e273bd9
+19_channel_grid_trials,spantik_cpr,global route (no M6 straps across column),58.9,0,8.3,7 tracks (global route),not run,not recorded,e273bd9
