@@ -43,3 +43,95 @@ define_pdn_grid -name memories -macro -cells fakeram7_256x32 -halo {2 2 2 2}
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# M3 LADDERS IN THE CHANNEL
+# Each M5 strap drops a stack of vias to every rail that it crosses, and the
+# stack's M4 pad takes a horizontal M4 track. In the channel, which every bus
+# between the strips and the far lanes crosses, those pads cost the tracks
+# that the buses need most. There every rail keeps its via to M3 under each
+# strap, an M3 ladder under the strap joins those vias, and only every
+# LADDER_STEP-th rail of a net keeps the vias on to M5. Each rail is then
+# still fed at every strap, and no rail is more than two rails of M3 from a
+# full stack (runs record 20).
+set LADDER_STEP 4
+set LADDER_DEPTH 4.0
+
+proc ladder_stacks {net ylo yhi} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stacks [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set yc [$box yCenter]
+      if {$yc < $ylo * $dbu || $yc > $yhi * $dbu} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        set layers [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+        if {$layers ni {M2-M3 M3-M4 M4-M5}} continue
+        lassign [$box getViaXY] x y
+        dict set stacks "$x $y" $layers $box
+      } elseif {[[$box getTechLayer] getName] eq "M3"} {
+        dict set stacks "[$box xCenter] $yc" M3 $box
+        dict set stacks "[$box xCenter] $yc" swire $swire
+      }
+    }
+  }
+  return $stacks
+}
+
+proc build_ladders {ylo yhi step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set ladders 0
+  set cut 0
+  foreach net {VDD VSS} {
+    # Full stacks only, grouped by strap and sorted from south to north.
+    set columns [dict create]
+    dict for {key parts} [ladder_stacks $net $ylo $yhi] {
+      if {[dict size $parts] != 5} continue
+      lassign $key x y
+      dict lappend columns $x [list $y $parts]
+    }
+    dict for {x column} $columns {
+      set column [lsort -integer -index 0 $column]
+      # A ladder runs between rails of one net that are two rows apart; a
+      # wider gap (a halo, a memory) starts another ladder.
+      set segments {}
+      set segment {}
+      set last {}
+      foreach entry $column {
+        set y [lindex $entry 0]
+        if {$last ne {} && $y - $last > 0.8 * $dbu} {
+          lappend segments $segment
+          set segment {}
+        }
+        lappend segment $entry
+        set last $y
+      }
+      lappend segments $segment
+      foreach segment $segments {
+        set count [llength $segment]
+        if {$count < 2} continue
+        set first [dict get [lindex $segment 0 1] M3]
+        set final [dict get [lindex $segment end 1] M3]
+        set swire [dict get [lindex $segment 0 1] swire]
+        odb::dbSBox_create $swire $m3 [$first xMin] [$first yMin] [$first xMax] [$final yMax] STRIPE
+        incr ladders
+        set index 0
+        foreach entry $segment {
+          if {$index % $step != $step / 2 && !($count <= $step / 2 && $index == 0)} {
+            foreach layers {M3-M4 M4-M5} {
+              odb::dbSBox_destroy [dict get [lindex $entry 1] $layers]
+            }
+            incr cut
+          }
+          incr index
+        }
+      }
+    }
+  }
+  puts "channel ladders: $ladders M3 ladders, $cut rails joined through M3 alone, between y $ylo and $yhi um"
+}
+build_ladders [expr {$lane_height - $LADDER_DEPTH}] [expr {$north + $LADDER_DEPTH}] $LADDER_STEP
