@@ -76,7 +76,7 @@ build/%/stamps/cts: build/%/3_place.odb flow/clock_tree.tcl flow/shift_hold.tcl 
 	$(stamp)
 build/%/stamps/grt: build/%/4_cts.odb flow/global_route.tcl $$(SETTINGS) FORCE
 	$(stamp)
-build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl flow/eco_round.tcl $$(SETTINGS) FORCE
+build/%/stamps/route: build/%/5_1_grt.odb flow/detail_route.tcl flow/shift_round.tcl flow/eco_round.tcl $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/fill: build/%/5_2_route.odb flow/fill.tcl $$(SETTINGS) FORCE
 	$(stamp)
@@ -138,8 +138,10 @@ build/%/4_cts.odb: build/%/stamps/cts
 build/%/5_1_grt.odb: build/%/stamps/grt
 	$(call layout,$*,flow/global_route.tcl,5_1_grt)
 
+# Hold is repaired on the routes in functional mode, then in shift mode.
 build/%/5_2_route.odb: build/%/stamps/route
 	$(call layout,$*,flow/detail_route.tcl,5_2_route)
+	$(call layout,$*,flow/shift_round.tcl,5_2_shift,FROM=5_2_func TO=5_2_route)
 
 build/%/5_3_fill.odb: build/%/stamps/fill
 	$(call layout,$*,flow/fill.tcl,5_3_fill)

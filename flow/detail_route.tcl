@@ -41,5 +41,4 @@ if {$hold_wns < $ROUTED_HOLD_MARGIN} {
 check_placement -verbose
 check_supplies
 
-write_db $results/5_2_route.odb
-write_def $results/5_2_route.def
+write_db $results/5_2_func.odb

@@ -71,6 +71,11 @@ proc close_round {before round} {
   }
   puts "$round: [dict size $nets] nets rerouted"
 
+  # Markers of an earlier route would be written again as this one's.
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
   global_route -end_incremental -congestion_report_file $::results/$round.congestion.rpt
   detailed_route -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER \
     -output_drc $::results/$round.drc.rpt -verbose 1

@@ -22,10 +22,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR ON THE ROUTES
+set block [ord::get_db_block]
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 detailed_placement
+# The route's congestion markers from the first pass stay in the database,
+# and an overflow-free route would write them again as its own report. They
+# and the first report go, so the report holds this route's overflow alone,
+# and none stands if there is none.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
+file delete $results/5_1_grt.congestion.rpt
 global_route -end_incremental -congestion_report_file $results/5_1_grt.congestion.rpt
 
 # ANTENNAS

@@ -1,0 +1,44 @@
+set results $env(RESULTS)
+source flow/$env(DESIGN).tcl
+read_db $results/$env(FROM).odb
+source flow/setup.tcl
+source flow/checks.tcl
+
+# SHIFT MODE ON THE ROUTES
+# The routing stage repairs hold in functional mode, where scan_en is held
+# low. Routing also moves the clock arrivals of the scan enable's paths and
+# the chains, so this session of the shift mode alone reads the extracted
+# routes and runs one hold-only round when hold there is under
+# ROUTED_HOLD_MARGIN. Its new buffers load only paths that functional mode
+# holds constant, and final timing reports both modes.
+set ::clock_tree_built 1
+read_sdc $SHIFT_SDC
+
+source_hook detail_route
+
+source flow/eco_round.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ROUTING_ADJUSTMENT {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_parasitics $results/$env(TO)_shift.spef
+report_slack "routed shift"
+set hold_wns [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+puts [format "shift hold repair: %s (hold %.1f ps against %s)" \
+  [expr {$hold_wns < $ROUTED_HOLD_MARGIN ? "needed" : "not needed"}] $hold_wns $ROUTED_HOLD_MARGIN]
+if {$hold_wns < $ROUTED_HOLD_MARGIN} {
+  set before [snapshot]
+  open_round
+  repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
+  close_round $before $env(TO)_shift_hold
+  read_parasitics $results/$env(TO)_shift.spef
+  report_slack "shift hold repaired"
+  puts "antennas: [check_antennas -report_file $results/$env(TO).antenna.rpt] violations"
+}
+
+# CHECKS
+check_placement -verbose
+check_supplies
+
+write_db $results/$env(TO).odb
+write_def $results/$env(TO).def
