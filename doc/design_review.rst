@@ -58,14 +58,14 @@ Findings
        and M6, the port registers and the buses (Floorplan).
      - CI floorplan check of pin sides with no pin on a partition edge, and
        the top's global route with no overflow at the strips and the mouths
-     - open: pin sides pass and no overflow lies in a strip. With the tables
-       placed apart by the channel the top's global route ends with 8 tracks
-       of overflow instead of 51, on M2 and M4 where the M5 straps' via
-       stacks cross the column near both mouths (7) and the western channel
-       (1). Detailed routing clears them (runs record 17). Fewer via
-       stacks in the channel left 1 track but failed the static drop (4.28%),
-       and cutting the M6 straps across the column raised the overflow, so
-       the grid stays as it is (runs record 19)
+     - closed: pin sides pass and no overflow lies in a strip. With the
+       tables placed apart by the channel the overflow fell from 51 to 8
+       tracks, where the M5 straps' via stacks took M4 tracks in the channel
+       (runs record 17). Fewer stacks failed the static drop (runs record 19).
+       With M3 ladders under the straps in the channel, the top's global
+       route that detailed routing takes has no overflow, and the first pass
+       before the repair on the routes ends with 8 tracks on M2, M3 and M5
+       (runs record 20)
    * - R4
      - serious
      - The top left reset at edge 2 and the lanes at edge 4, so a symbol
@@ -99,7 +99,10 @@ Findings
        ``shift``. There is no ``test_mode`` pin (Modes and scan).
      - early sign-off of each placed level, then hold in ``shift`` at the
        fast corner in the first full pass
-     - closed: shift-mode hold at the fast corner passes in both levels' sign-off (runs record 13)
+     - closed: shift-mode hold at the fast corner passes in both levels' sign-off (runs record 13).
+       The routing stage also repairs shift-mode hold on the extracted routes,
+       since routing once moved the scan enable's paths to -3.7 ps (runs
+       record 20)
    * - R7
      - serious
      - Taps and phase state sit behind clock gates that open on valid

@@ -465,6 +465,16 @@ die. M8 and M9 carry the grid from the bumps to M7 straps in the top, which
 join the partitions' M6 supply pins. Inside a partition the grid has M1 and M2
 rails and M5 and M6 straps.
 
+In the top the column, the strips and the channel have M1 and M2 rails and
+M5 and M6 straps every 5.4 um. Every bus between the strips and the far
+partitions crosses the channel, and a stack of vias from a rail to an M5
+strap takes an M4 track there. So in the channel and 4 um either side of it
+every rail keeps its via to M3 under each strap, an M3 ladder under the
+strap joins those vias, and only every fourth rail of a net is stacked on to
+M5. Each rail is still fed at every strap, while three of four M4 pads under
+the straps are freed. Thinning the stacks instead left rails more than 30 um
+between feeds and failed the static drop (runs records 19 and 20).
+
 Static IR drop is at most 3% per rail. Because the drops of the two levels
 add, the limit is shared as 0.75% inside a partition, from its M6 pins to its
 cells, and 2.25% from the bumps to the partition pins and the top's cells.

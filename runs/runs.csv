@@ -40,3 +40,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 19_channel_grid_trials,spantik_cpr,global route (fewer via stacks),47.0,0,5.9,1 track (global route),not run,3715.5,e273bd9
 19_channel_grid_trials,spantik_cpr,routed (fewer via stacks),57.4,0,8.3,1 track (global route),0,3715.5,e273bd9
 19_channel_grid_trials,spantik_cpr,global route (no M6 straps across column),58.9,0,8.3,7 tracks (global route),not run,not recorded,e273bd9
+20_channel_ladders,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,519499d
+20_channel_ladders,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,519499d
+20_channel_ladders,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,519499d
+20_channel_ladders,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,519499d

@@ -33,33 +33,33 @@ cpr_lane_eco,wire_length_um,75346.4
 spantik_cpr,bench_port_latency_cycles,32
 spantik_cpr,bench_symbols_per_cycle,8
 spantik_cpr,bench_update_loop_cycles,35
-spantik_cpr,cell_area_um2,3751.26
+spantik_cpr,cell_area_um2,3736.59
 spantik_cpr,core_area_um2,30411.6
 spantik_cpr,die_area_um2,30411.6
 spantik_cpr,excepted_endpoints,8
 spantik_cpr,exceptions,5
-spantik_cpr,hold_slack_ns,0.007428
+spantik_cpr,hold_slack_ns,0.006156
 spantik_cpr,max_delays_ns,0.941
 spantik_cpr,period_ns,0.941
-spantik_cpr,power_mw,81.012
-spantik_cpr,setup_slack_ns,0.052237
+spantik_cpr,power_mw,80.919
+spantik_cpr,setup_slack_ns,0.057582
 spantik_cpr,synth_cells,17684
 spantik_cpr,timed_endpoints,24981
-spantik_cpr,wire_length_um,260129
+spantik_cpr,wire_length_um,256384
 spantik_cpr_eco,bench_port_latency_cycles,32
 spantik_cpr_eco,bench_symbols_per_cycle,8
 spantik_cpr_eco,bench_update_loop_cycles,35
-spantik_cpr_eco,cell_area_um2,3751.26
+spantik_cpr_eco,cell_area_um2,3736.59
 spantik_cpr_eco,core_area_um2,30411.6
 spantik_cpr_eco,die_area_um2,30411.6
 spantik_cpr_eco,eco_changed_cells_pct,0
 spantik_cpr_eco,excepted_endpoints,8
 spantik_cpr_eco,exceptions,5
-spantik_cpr_eco,hold_slack_ns,0.007455
+spantik_cpr_eco,hold_slack_ns,0.006147
 spantik_cpr_eco,max_delays_ns,0.941
 spantik_cpr_eco,period_ns,0.941
-spantik_cpr_eco,power_mw,81.1868
-spantik_cpr_eco,setup_slack_ns,0.049589
+spantik_cpr_eco,power_mw,81.093
+spantik_cpr_eco,setup_slack_ns,0.055058
 spantik_cpr_eco,synth_cells,17684
 spantik_cpr_eco,timed_endpoints,24981
-spantik_cpr_eco,wire_length_um,260129
+spantik_cpr_eco,wire_length_um,256384
