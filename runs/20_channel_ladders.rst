@@ -62,6 +62,9 @@ cell area                        3,751.3 um²    3,736.6 um²    3,751.3 um²   
 SLVT share                       6.8%           7.8%           6.8%           7.8%
 ================================ ============== ============== ============== ==============
 
+Coverage and mutants read as in record 18: mutant 91 of the top survives
+in the frozen top's run and in CI, and the ECO run sets it aside.
+
 The flow's own figures for the top are setup +47.4 ps at SS and hold
 +5.8 ps at FF in both modes, and flat timing across the levels reads the
 same. The ECO changed no cell at either level, as before. Total placed cells
