@@ -86,7 +86,7 @@ build/%/stamps/gds: build/%/6_final.def $$(BLOCK_GDS_$$*) $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
 	$(stamp)
-build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
+build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
@@ -147,11 +147,13 @@ build/%/5_3_fill.odb: build/%/stamps/fill
 	$(call layout,$*,flow/fill.tcl,5_3_fill)
 
 # KIT-UPDATE ECO
-# The ECO starts from the level's final database, with the updated kit. It
-# writes its result where the fill stage would, so that the final stages,
-# the GDS and the views are made as for the frozen level.
+# The ECO starts from the level's final database, with the updated kit, and
+# is followed by a hold round in shift mode. It writes its result where the
+# fill stage would, so that the final stages, the GDS and the views are made
+# as for the frozen level.
 build/%_eco/5_3_fill.odb: build/%_eco/stamps/eco
 	$(call layout,$*_eco,flow/eco.tcl,5_eco)
+	$(call layout,$*_eco,flow/shift_round.tcl,5_eco_shift,FROM=5_eco TO=5_3_fill)
 
 # FINAL DATABASE, PARASITICS AND TIMING
 # Timing is reported at the slow and fast corners with the extracted

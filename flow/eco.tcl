@@ -148,4 +148,4 @@ check_supplies
 puts "antennas: [check_antennas -report_file $results/5_eco.antenna.rpt] violations"
 report_cell_share
 
-write_db $results/5_3_fill.odb
+write_db $results/5_eco.odb
