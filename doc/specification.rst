@@ -685,6 +685,8 @@ top's ECO reads the lane's ECO views. It then takes these steps:
   level's margin (5 ps in the lane, 2 ps at the top). Unchanged cells are then
   locked while the placer legalizes new and resized cells, the nets on those
   cells lose their wires, and the router takes them again incrementally.
+  Setup and hold are read in functional mode first, then hold in shift mode
+  in a session of its own, with the same margin.
 - The final database, the parasitics of each corner, the GDS and the views
   are written as for the frozen level, with the updated kit.
 

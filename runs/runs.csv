@@ -44,3 +44,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20_channel_ladders,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,519499d
 20_channel_ladders,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,519499d
 20_channel_ladders,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,519499d
+21_eco_shift_round,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,83b122f
+21_eco_shift_round,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,83b122f
+21_eco_shift_round,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,83b122f
+21_eco_shift_round,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,83b122f
