@@ -4,16 +4,23 @@ SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 0.941
 SIM_PLUSARGS ?=
 
+# Each run is TOP:TEST, the runs that the sign-off configurations list: the
+# main bench's, then the clock-gate bench's, whose second run starts from
+# random register values.
 BENCH_TOP := spantik_cpr_tb
-BENCH_RUNS := workload offsets bubbles latency core_reset axi_reset resets_together tables quiet_reset registers
+GATE_TOP := clock_gate_tb
+BENCH_RUNS := $(addprefix $(BENCH_TOP):,workload offsets bubbles latency core_reset axi_reset resets_together \
+  tables quiet_reset registers phases) $(GATE_TOP):gates $(GATE_TOP):gates_random
 
 # FILE LISTS
 DESIGN_FILES = rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.v))
 BENCH_LIST := $(SIM_DIR)/bench.f
 XCHECK_LIST := $(SIM_DIR)/xcheck.f
+GATE_LIST := $(SIM_DIR)/gates.f
 
 # RANDOM START
-# Only resets_together starts the design from random register values, the way the gate-level runs do.
+# resets_together and gates_random start the design from random register values, the way the gate-level
+# runs do.
 POPPY_RANDOM_START := --two-state=random:$(SIM_SEED) --two-state-module spantik_cpr
 VERILATOR_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
 
@@ -26,15 +33,18 @@ sim-lists:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(DESIGN_FILES) tb/spantik_cpr_tb.sv > $(BENCH_LIST)
 	@printf '%s\n' $(DESIGN_FILES) tb/xcheck_tb.sv > $(XCHECK_LIST)
+	@printf '%s\n' $(DESIGN_FILES) tb/clock_gate_tb.sv > $(GATE_LIST)
 
 # BENCH IN POPPY
 sim: sim-lists
 	@mkdir -p $(SIM_DIR)/poppy
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  start=; if [ $$run = resets_together ]; then start="$(POPPY_RANDOM_START)"; fi; \
+	for entry in $(BENCH_RUNS); do \
+	  top=$${entry%%:*}; run=$${entry#*:}; test=$${run%_random}; list=$(BENCH_LIST); \
+	  if [ $$top = $(GATE_TOP) ]; then list=$(GATE_LIST); fi; \
+	  start=; case $$run in resets_together|*_random) start="$(POPPY_RANDOM_START)";; esac; \
 	  log=$(SIM_DIR)/poppy/$$run.log; begin=$$(date +%s%N); \
-	  poppy sim -f $(BENCH_LIST) --top $(BENCH_TOP) $(POPPY_OPTIONS) $$start +test=$$run \
+	  poppy sim -f $$list --top $$top $(POPPY_OPTIONS) $$start +test=$$test \
 	    $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
@@ -45,17 +55,23 @@ sim: sim-lists
 
 # BENCH IN VERILATOR
 # Built and judged as the sign-off command does: the last line that Verilator itself did not print is BENCH PASS.
-$(SIM_DIR)/verilator/bench: $(DESIGN_FILES) tb/spantik_cpr_tb.sv | sim-lists
+$(SIM_DIR)/verilator/$(BENCH_TOP): $(DESIGN_FILES) tb/spantik_cpr_tb.sv | sim-lists
 	@mkdir -p $(SIM_DIR)/verilator
-	verilator $(VERILATOR_OPTIONS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator -o bench \
-	  -f $(BENCH_LIST) > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1; }
+	verilator $(VERILATOR_OPTIONS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator/obj_$(BENCH_TOP) -o ../$(BENCH_TOP) \
+	  -f $(BENCH_LIST) > $(SIM_DIR)/verilator/build_$(BENCH_TOP).log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator/build_$(BENCH_TOP).log; exit 1; }
 
-sim-verilator: sim-lists $(SIM_DIR)/verilator/bench
+$(SIM_DIR)/verilator/$(GATE_TOP): $(DESIGN_FILES) tb/clock_gate_tb.sv | sim-lists
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator $(VERILATOR_OPTIONS) --top-module $(GATE_TOP) --Mdir $(SIM_DIR)/verilator/obj_$(GATE_TOP) -o ../$(GATE_TOP) \
+	  -f $(GATE_LIST) > $(SIM_DIR)/verilator/build_$(GATE_TOP).log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator/build_$(GATE_TOP).log; exit 1; }
+
+sim-verilator: sim-lists $(SIM_DIR)/verilator/$(BENCH_TOP) $(SIM_DIR)/verilator/$(GATE_TOP)
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  start=; if [ $$run = resets_together ]; then start="$(VERILATOR_RANDOM_START)"; fi; \
+	for entry in $(BENCH_RUNS); do \
+	  top=$${entry%%:*}; run=$${entry#*:}; test=$${run%_random}; \
+	  start=; case $$run in resets_together|*_random) start="$(VERILATOR_RANDOM_START)";; esac; \
 	  log=$(SIM_DIR)/verilator/$$run.log; begin=$$(date +%s%N); \
-	  $(SIM_DIR)/verilator/bench $$start +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_DIR)/verilator/$$top $$start +test=$$test $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
 	  if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = 'BENCH PASS' ]; then \
