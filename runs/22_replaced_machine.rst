@@ -26,8 +26,12 @@ ECO and CI), so the top's control mutants read 100% with all benches::
   note: control: set aside by rule, without proof, and redrawn: 91. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
   note: control: 90.0% by the design's own bench alone, which is what binds at a release
 
-Whether that analysis finishes depends on the machine's load, so the
-mutant can still come back as a survivor.
+Whether that analysis finishes depends on the machine's load. CI alone on
+the machine with fifteen jobs at commit 38a5de2 passed in 11.4 minutes, and
+there mutant 91 survived again (top control mutants 85.0% by the main bench
+alone)::
+
+  note: survivor 91 (control): rtl/cpr_rotation.sv:74: stage_valid[22] stuck at 1 as the condition of 'rotation <= {rotation_sine, rotation_cosine};', in the logic of u_rotation_x.rotation
 
 Gate mutants and the main bench
 -------------------------------
