@@ -259,18 +259,19 @@ handoff: views eco
 # each lane ahead of its top, since the top's levels check reads the lane's
 # run, then the project's own checks. Every step runs, and the target fails at
 # the end if any failed. With RECORD=1 the runs write their figures to
-# runs/signoff.csv.
-RECORD_FLAG := $(if $(RECORD),--record)
+# runs/signoff.csv, and with RELEASE=1 they hold the design to the release
+# bars, where the extra clock-gate bench does not count.
+SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
 	@status=0; \
-	signoff run $(RECORD_FLAG) signoff/cpr_lane.toml || status=1; \
-	signoff run $(RECORD_FLAG) signoff/spantik_cpr.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr.toml || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run $(RECORD_FLAG) signoff/cpr_lane_eco.toml || status=1; \
-	signoff run $(RECORD_FLAG) signoff/spantik_cpr_eco.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_eco.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_eco.toml || status=1; \
 	$(MAKE) checks ECO=1 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
