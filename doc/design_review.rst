@@ -296,3 +296,28 @@ consistent.
 - With ``rst_n`` low for 16 cycles, the last transfer is accepted at edge
   A + 5 at the latest, the core enters reset by edge A + 16 and leaves it at
   edge A + 20 or A + 21, so it is in reset for at least four edges.
+
+Planted faults
+--------------
+
+Five of the fixes are also held by faults that the sign-off plants in a copy
+of the RTL, each of which the main bench must fail on (``tests/faults``):
+
+=============================== ===== ==========================================
+fault                           row   change
+=============================== ===== ==========================================
+quadrant_link_every_cycle       R2    the link register also loads in bubbles
+phase_moves_in_bubbles          R13   the phase-jump state moves in empty cycles
+core_reset_ignores_slave        R15   the core enters reset without waiting for
+                                      the readys to fall
+stopped_before_tap_update       R17   STOPPED rises 17 cycles after the last
+                                      taken cycle, before its tap update
+gate_enable_without_reset       R7    a clock gate's enable leaves out the reset
+=============================== ===== ==========================================
+
+A sixth, for R18, took the acknowledge out of the readys' gate after an AXI
+reset, so that the readys could rise while the core still answers the
+discarded access. All eleven main runs and both clock-gate runs passed on
+it. In the bench every AXI reset is at least the minimum length, and the
+access in flight had always ended before the readys may rise, so that term
+of the gate is not reached by any run, and the fault is not planted.
