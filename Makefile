@@ -259,9 +259,10 @@ handoff: views eco
 # each lane ahead of its top, since the top's levels check reads the lane's
 # run, then the project's own checks. Every step runs, and the target fails at
 # the end if any failed. With RECORD=1 the runs write their figures to
-# runs/signoff.csv, and with RELEASE=1 they hold the design to the release
-# bars, where the extra clock-gate bench does not count.
-SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# runs/signoff.csv. With RELEASE=1 they hold the design to the release bars,
+# where the extra clock-gate bench does not count, and compare the figures
+# with the record, so a release run cannot record.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,$(if $(RECORD),--record))
 
 signoff:
 	$(MAKE) clean
