@@ -264,18 +264,22 @@ handoff: views eco
 # with the record, so a release run cannot record.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,$(if $(RECORD),--record))
 
+# Each step is a recipe line of its own, so that make -n prints the sign-off
+# runs and does not start them, as it would on a line that also calls make.
+SIGNOFF_FAILED := build/signoff.failed
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
-	@status=0; \
-	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane.toml || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr.toml || status=1; \
-	$(MAKE) checks || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_eco.toml || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_eco.toml || status=1; \
-	$(MAKE) checks ECO=1 || status=1; \
-	$(MAKE) xcheck || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane.toml || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_eco.toml || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_eco.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks ECO=1 || touch $(SIGNOFF_FAILED)
+	$(MAKE) xcheck || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed"; exit 1; fi
 
 equiv: cpr_lane-equiv spantik_cpr-equiv
 
