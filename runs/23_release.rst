@@ -71,7 +71,13 @@ project's own checks in 51.6 minutes::
   xcheck PASS
 
 Every figure passed the record check, so the layouts and figures of records
-20 to 22 stand. CI from a fresh clone with an empty HOME passed at commit
+20 to 22 stand.
+
+After the Makefile's sign-off target was split into one recipe line a step,
+so that ``make -n signoff`` no longer starts the runs, ``make signoff
+RELEASE=1`` ran again at commit 3305341 and passed in the same way in 54.7
+minutes, with every figure unchanged and the five faults caught. CI passed
+beside it at the same commit in 28.8 minutes with four jobs. CI from a fresh clone with an empty HOME passed at commit
 c1a0149, whose design and configuration files equal 3eccd5a's, in 27.8
 minutes with four jobs while the sign-off ran beside it.
 
@@ -94,6 +100,10 @@ The lane's survivors and top mutants 2 and 104 change clock-gate enables or
 the table inputs while idle, and are caught by the clock-gate bench (records
 18 and 22). Top mutant 91 loads the rotation register in cycles whose value
 nothing takes (record 18).
+
+In the run at commit 3305341 the two tops traded places: mutant 91 was set
+aside at the frozen top, where 111 then survived, and survived at the ECO
+top. Both tops read 90% for control in either case.
 
 Top mutant 111 was drawn in the ECO run in place of 91, which the analysis
 set aside there. It drops the reset of the first delayed window sum of the
