@@ -318,6 +318,6 @@ gate_enable_without_reset       R7    a clock gate's enable leaves out the reset
 A sixth, for R18, took the acknowledge out of the readys' gate after an AXI
 reset, so that the readys could rise while the core still answers the
 discarded access. All eleven main runs and both clock-gate runs passed on
-it. In the bench every AXI reset is at least the minimum length, and the
+it in both simulators. In the bench every AXI reset is at least the minimum length, and the
 access in flight had always ended before the readys may rise, so that term
 of the gate is not reached by any run, and the fault is not planted.

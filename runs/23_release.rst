@@ -32,10 +32,9 @@ Planted faults
 Five faults, each breaking one fix of the design review in the RTL, were
 added to the top's configuration under ``[[fault]]`` (patches in
 ``tests/faults``). The sign-off applies each one to a copy of the project
-and requires the main bench to fail on it. Each was first run in both
-simulators through ``make sim`` on a patched copy, then by the command's
-faults check on its own (all five caught, 6.3 minutes), and then in the
-release run below.
+and requires the main bench to fail on it. Each was first run through
+``make sim`` on a patched copy, then by the command's faults check on its
+own (all five caught, 6.3 minutes), and then in the release run below.
 
 =============================== ===== ============================== =========================
 fault                           row   first run that failed          first error
@@ -48,7 +47,8 @@ gate_enable_without_reset       R7    workload                       soft values
 =============================== ===== ============================== =========================
 
 A sixth fault took the acknowledge out of the readys' gate after an AXI
-reset (R18). All thirteen runs passed on it in the simulator. Every AXI
+reset (R18). All thirteen runs passed on it, through both ``make sim`` and
+``make sim-verilator``. Every AXI
 reset in the bench is at least the minimum length of 8 axi_clk cycles, and
 the access in flight had always ended before the readys may rise, so that
 term is not reached by any run. The fault is not planted, and the design
