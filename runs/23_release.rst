@@ -78,8 +78,8 @@ so that ``make -n signoff`` no longer starts the runs, ``make signoff
 RELEASE=1`` ran again at commit 3305341 and passed in the same way in 54.7
 minutes, with every figure unchanged and the five faults caught. CI passed
 beside it at the same commit in 28.8 minutes with four jobs. The release is
-tagged v1.0 at commit f9c72ef, which changes only this record, the runs
-table and the README after 3305341. CI from a fresh clone with an empty HOME passed at commit
+tagged v1.0. After commit 3305341 it changes only this record, the runs
+table, the design review and the README. CI from a fresh clone with an empty HOME passed at commit
 c1a0149, whose design and configuration files equal 3eccd5a's, in 27.8
 minutes with four jobs while the sign-off ran beside it.
 
