@@ -16,7 +16,7 @@ level_env = $(if $(filter %_eco,$(1)),KIT=update)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all place route views handoff signoff equiv ci ci-flow images clean FORCE \
+.PHONY: all place route views handoff signoff equiv formal ci ci-flow images clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
   eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 
@@ -279,9 +279,17 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_eco.toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) checks ECO=1 || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || touch $(SIGNOFF_FAILED)
+	$(MAKE) formal || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed"; exit 1; fi
 
 equiv: cpr_lane-equiv spantik_cpr-equiv
+
+# FORMAL
+# The AXI ready gate's proof at the minimum reset lengths, the same check with
+# a one-cycle AXI reset, which must fail, and the covers that show the proof's
+# environment reaches an AXI reset during a core access.
+formal:
+	cd formal && sby -f --prefix ../build/formal/ready_gate ready_gate.sby
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 

@@ -35,6 +35,9 @@ step cases-current scripts/check_cases.sh
 step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/lane-function"
 step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/top-function"
 
+# PROOF
+step formal make formal
+
 # LANE THROUGH PLACEMENT AND EQUIVALENCE
 if step lane-flow make ci-flow; then
     step lane-early signoff run signoff/cpr_lane.toml -j "$jobs" --early build/cpr_lane/3_place.def --out "$out/lane-early"
