@@ -219,8 +219,10 @@ Findings
        old access was running.
      - Handled. "The readys stay low until the core has no access in
        flight", and the old response is discarded (Resets).
-     - axi_reset and resets_together with a table access in flight
-     - closed: axi_reset and resets_together pass in the sign-off bench check
+     - axi_reset and resets_together with a table access in flight, and
+       the ready gate's proof
+     - closed: axi_reset and resets_together pass in the sign-off bench
+       check, and the proof passes
    * - R19
      - serious
      - Core reset with a write half accepted. The write address is accepted
@@ -318,6 +320,11 @@ gate_enable_without_reset       R7    a clock gate's enable leaves out the reset
 A sixth, for R18, took the acknowledge out of the readys' gate after an AXI
 reset, so that the readys could rise while the core still answers the
 discarded access. All eleven main runs and both clock-gate runs passed on
-it in both simulators. In the bench every AXI reset is at least the minimum length, and the
-access in flight had always ended before the readys may rise, so that term
-of the gate is not reached by any run, and the fault is not planted.
+it in both simulators, and the fault is not planted. The proof in
+``formal/`` shows why. It runs the reset control, the slave and the
+register file from the RTL, with a master that follows no protocol rule and
+resets that start and end at any half clk cycle, and it shows that while
+each reset lasts at least its minimum length, the acknowledge term never
+decides a ready. With a one-cycle AXI reset it fails, as it must: a read
+accepted at the one edge of the reset is issued to the core, and at the
+next edge nothing is held and the acknowledge is high.
