@@ -55,6 +55,29 @@ solver could hold, which made the proof take 294 seconds and the
 counterexample need 105 steps. Converting only the environment's own
 registers to the solver's step took those to 2 seconds and 53 steps.
 
+Runs at commit d0f9b7e
+----------------------
+
+CI from a fresh clone with an empty HOME, alone on the machine with eight
+jobs, passed in 19.2 minutes with the proof as a step of its own. ``make
+signoff RELEASE=1`` then rebuilt everything from a clean build folder and
+passed in 49.8 minutes, the proof included::
+
+  SIGNOFF PASS cpr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS spantik_cpr: 31 passed; not applicable: frozen, antenna, rebuilt
+  checks: passed
+  SIGNOFF PASS cpr_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS spantik_cpr_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  checks: passed
+  xcheck PASS
+
+Every figure equals the record (the record check passed at all four), and
+the five planted faults were caught again. The mutant survivors were those
+of the run at commit 3305341 in record 23: 91 and 104 at the frozen top,
+and 104 and 111 at the ECO top, where 91 was set aside. The release is
+tagged v1.1 on the commit that adds this section, which changes only this
+record, runs.csv and the README.
+
 What it does not cover
 ----------------------
 
