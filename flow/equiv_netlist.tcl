@@ -1,6 +1,12 @@
 set results $env(RESULTS)
 source flow/$env(DESIGN).tcl
-read_db $results/3_place.odb
+
+# The stage whose database is written out, the placed one unless FROM names
+# another, and the netlist's path, beside that database unless NETLIST names
+# another.
+set stage [expr {[info exists env(FROM)] ? $env(FROM) : "3_place"}]
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "$results/$stage.equiv.v"}]
+read_db $results/$stage.odb
 
 # The equivalence check holds scan_en low, where the RTL ties scan_out low
 # and the stitched chains drive it, so that port is left out of the copy.
@@ -13,4 +19,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $results/3_place.equiv.v
+write_verilog $netlist
