@@ -9,11 +9,11 @@ CHECK_LEVELS ?= cpr_lane spantik_cpr
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
 
-.PHONY: checks scan-shift flat-timing check-targets
+.PHONY: checks scan-shift flat-timing check-targets final-equiv
 
 checks:
 	@failed=; \
-	for check in scan-shift flat-timing check-targets; do \
+	for check in scan-shift flat-timing check-targets final-equiv; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
@@ -77,5 +77,35 @@ check-targets:
 	  LEVEL=$$level $(if $(ECO),KIT=update) DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# FINAL NETLIST EQUIVALENCE
+# laypnr writes the routed (or ECO) database of each level as a netlist, and
+# eqcheck proves it equal to the level's RTL with scan_en held low, as the
+# flow does for the placed netlist. Only a log that ends with an EQUIVALENT
+# verdict and exit 0 passes.
+final-equiv:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  folder=$(CHECKS_DIR)/final_equiv/$$level; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if ! DESIGN=$$level RESULTS=build/$${level}$(RESULT) FROM=6_final NETLIST=$$folder/net.v $(if $(ECO),KIT=update) \
+	    laypnr -threads $(CHECK_THREADS) -no_splash -exit flow/equiv_netlist.tcl > $$folder/netlist.log 2>&1; then \
+	    tail -n 5 $$folder/netlist.log; echo "final-equiv $$level FAIL, no netlist written"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  case $$level in \
+	    cpr_lane) rtl="$(RTL_cpr_lane)";; \
+	    spantik_cpr) rtl="$(RTL_spantik_cpr)";; \
+	    *) echo "final-equiv $$level FAIL, no RTL list"; failed=$$((failed + 1)); continue;; \
+	  esac; \
+	  EQUIV_DIR=$$folder/equiv $(if $(ECO),KIT=update) tclsh tools/equiv.tcl $${level}$(RESULT) $$folder/net.v $$rtl \
+	    > $$folder/equiv.log 2>&1; status=$$?; \
+	  grep 'Verdict' $$folder/equiv.log; \
+	  if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $$folder/equiv.log; then \
+	    echo "final-equiv $${level}$(RESULT) PASS  $$folder/equiv.log"; \
+	  else \
+	    tail -n 5 $$folder/equiv.log; echo "final-equiv $${level}$(RESULT) FAIL  $$folder/equiv.log"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
 	test $$failed -eq 0

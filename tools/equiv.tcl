@@ -1,19 +1,26 @@
 set level [lindex $argv 0]
 set netlist [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-source flow/$level.tcl
+# An ECO level takes its level's settings, and the updated kit when KIT says so.
+regsub {_eco$} $level {} design
+source flow/$design.tcl
 
 # FOLDER
 # eqcheck refuses a path through a link and inputs beside its job file, so it
-# runs in the real build folder with its inputs one level down.
-set folder [file normalize build/$level]/equiv
+# runs in the real build folder with its inputs one level down, in
+# build/LEVEL/equiv unless EQUIV_DIR names another.
+if {[info exists env(EQUIV_DIR)]} {
+  set folder [file normalize $env(EQUIV_DIR)]
+} else {
+  set folder [file normalize build/$level]/equiv
+}
 file delete -force $folder
 file mkdir $folder/in
 
 set liberty {}
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    lappend liberty [file normalize [glob $LIBERTY_DIR/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
   }
 }
 lappend liberty {*}$SYNTH_MACRO_LIBS
@@ -28,10 +35,10 @@ foreach lib $liberty {
 foreach module $BLACKBOXES {
   lappend options --blackbox $module
 }
-exec gatesyn ref --top $level {*}$options --remove-port scan_out --findings $folder/in/findings.txt \
+exec gatesyn ref --top $design {*}$options --remove-port scan_out --findings $folder/in/findings.txt \
   -o $folder/in/ref.v {*}$rtl >@ stdout 2>@ stderr
 file copy $netlist $folder/in/net.v
-file copy build/$level/synth_stages $folder/in/stages
+file copy build/$design/synth_stages $folder/in/stages
 
 # JOB
 # scan_en is held low, as in functional mode. With two clocks the control
@@ -40,8 +47,8 @@ set job [open $folder/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
 puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: '$level'"
-puts $job "verilog_design2_top: '$level'"
+puts $job "verilog_design1_top: '$design'"
+puts $job "verilog_design2_top: '$design'"
 puts $job "liberty_files: \[[join [lmap lib $liberty {format '%s' $lib}] {, }]\]"
 puts $job "mode: replace"
 puts $job "golden_x: free"
