@@ -126,9 +126,16 @@ def main():
             window = db.DBox(die_box.left + column * pitch_x, die_box.bottom + row * pitch_y,
                              die_box.left + (column + 1) * pitch_x, die_box.bottom + (row + 1) * pitch_y)
             holders = [name for name, box in blocks if box.contains(window.p1) and box.contains(window.p2)]
-            inside.setdefault(holders[0] if holders else "top", []).append(f"{column},{row}")
-        for name, windows in sorted(inside.items()):
-            print(f"not checked, inside {name}: {len(windows)}")
+            if holders:
+                where = f"inside {holders[0]}"
+            else:
+                # A window that no block holds whole is the level's own, in
+                # part or alone: name the blocks that it reaches into.
+                touched = sorted(name for name, box in blocks if (window & box).area() > 0)
+                where = "partly over " + ", ".join(touched) if touched else "the level's own alone"
+            inside.setdefault(where, []).append(f"{column},{row}")
+        for where, windows in sorted(inside.items()):
+            print(f"not checked, {where}: {len(windows)}")
 
 
 if __name__ == "__main__":
