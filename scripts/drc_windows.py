@@ -92,6 +92,7 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders")
     parser.add_argument("--def", dest="def_path", help="final DEF, to name the block under each window not checked")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF of the blocks in that DEF")
+    parser.add_argument("--all", action="store_true", help="fail unless the runs together checked every window")
     arguments = parser.parse_args()
 
     covered = set()
@@ -136,6 +137,8 @@ def main():
             inside.setdefault(where, []).append(f"{column},{row}")
         for where, windows in sorted(inside.items()):
             print(f"not checked, {where}: {len(windows)}")
+    if missing and arguments.all:
+        sys.exit(f"{len(missing)} windows not checked")
 
 
 if __name__ == "__main__":
