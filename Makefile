@@ -16,7 +16,7 @@ level_env = $(if $(filter %_eco,$(1)),KIT=update)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all place route views handoff signoff equiv formal ci ci-flow images clean FORCE \
+.PHONY: all place route views handoff signoff equiv formal drc-review ci ci-flow images clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
   eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 
@@ -290,6 +290,20 @@ equiv: cpr_lane-equiv spantik_cpr-equiv
 # environment reaches an AXI reset during a core access.
 formal:
 	cd formal && sby -f --prefix ../build/formal/ready_gate ready_gate.sby
+
+# DRC REVIEW
+# The sign-off draws a sample of each die's 10 um windows for its DRC. These
+# seeds, the release draw (seed 0) among them, together take every window of
+# the built levels, and the review fails unless each run is clean and no
+# window is left out. The top's 30 runs take about five hours on 7 cores.
+DRC_CORES ?= 7
+DRC_SEEDS_cpr_lane := 0 4 6 34
+DRC_SEEDS_spantik_cpr := 0 2 3 4 5 6 7 8 9 10 11 12 13 14 15 1593 15861 44242 52571 59553 \
+  193500 206730 237942 301840 523414 560972 807128 822683 1091034 1213827
+
+drc-review:
+	$(foreach level,$(LEVELS),scripts/drc_review.sh signoff/$(level).toml $(DRC_CORES) $(DRC_SEEDS_$(level)) && \
+	  python3 scripts/drc_windows.py --all $(addprefix build/drc_review/$(level)_s,$(DRC_SEEDS_$(level))) &&) true
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
