@@ -288,8 +288,17 @@ equiv: cpr_lane-equiv spantik_cpr-equiv
 # The AXI ready gate's proof at the minimum reset lengths, the same check with
 # a one-cycle AXI reset, which must fail, and the covers that show the proof's
 # environment reaches an AXI reset during a core access.
-formal:
-	cd formal && sby -f --prefix ../build/formal/ready_gate ready_gate.sby
+# Then the proof that top mutant 111 reaches no taken cycle, with its
+# expected failure and covers. The window with the mutant is generated from
+# the RTL, so that it follows every change to the window.
+FORMAL_JOBS ?= 2
+
+build/formal/cpr_window_mutant.sv: rtl/cpr_window.sv formal/window_mutant.py
+	python3 formal/window_mutant.py $< $@
+
+formal: build/formal/cpr_window_mutant.sv
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../build/formal/ready_gate ready_gate.sby
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../build/formal/window_reset window_reset.sby
 
 # DRC REVIEW
 # The sign-off draws a sample of each die's 10 um windows for its DRC. These
