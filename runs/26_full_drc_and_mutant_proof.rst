@@ -141,3 +141,12 @@ clock-gate mutants of record 23.
 Between commit df12e8b and e290f49 the build changed only in the DRC
 review target and script and the new proof, none of which the layout
 reads.
+
+CI from a fresh clone of commit 1424835, which adds this record, passed
+with an empty HOME in 17.9 minutes with eight jobs, alone on the machine,
+and ran both proofs in its ``make formal`` step (all seven tasks ended as
+expected). A first attempt with the whole environment cleared stopped at
+once, as it should, because the platform's path was then unset.
+
+The release is tagged v1.3 on the commit that records this CI run, which
+changes only this record and the README.
