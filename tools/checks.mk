@@ -1,19 +1,23 @@
 # OWN CHECKS
 # What sign-off does not measure, on the final databases of both levels. Each
 # check runs every level and mode even after a failure, and fails at the end.
-# With ECO=1 the same checks read the ECO levels' results.
+# With ECO=1 the same checks read the ECO levels' results, and with TRIAL=1
+# the ECO trial's.
 ECO ?=
-RESULT := $(if $(ECO),_eco)
+TRIAL ?=
+RESULT := $(if $(TRIAL),_trial,$(if $(ECO),_eco))
+KIT_ENV := $(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update))
 CHECKS_DIR ?= build/checks$(RESULT)
 CHECK_LEVELS ?= cpr_lane spantik_cpr
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
+CHECK_STEPS ?= scan-shift flat-timing check-targets final-equiv
 
 .PHONY: checks scan-shift flat-timing check-targets final-equiv
 
 checks:
 	@failed=; \
-	for check in scan-shift flat-timing check-targets final-equiv; do \
+	for check in $(CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
@@ -74,7 +78,7 @@ check-targets:
 	failed=0; \
 	for level in $(CHECK_LEVELS); do \
 	  log=$(CHECKS_DIR)/targets/$$level.log; \
-	  LEVEL=$$level $(if $(ECO),KIT=update) DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
+	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
 	done; \
@@ -90,7 +94,7 @@ final-equiv:
 	for level in $(CHECK_LEVELS); do \
 	  folder=$(CHECKS_DIR)/final_equiv/$$level; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if ! DESIGN=$$level RESULTS=build/$${level}$(RESULT) FROM=6_final NETLIST=$$folder/net.v $(if $(ECO),KIT=update) \
+	  if ! DESIGN=$$level RESULTS=build/$${level}$(RESULT) FROM=6_final NETLIST=$$folder/net.v $(KIT_ENV) \
 	    laypnr -threads $(CHECK_THREADS) -no_splash -exit flow/equiv_netlist.tcl > $$folder/netlist.log 2>&1; then \
 	    tail -n 5 $$folder/netlist.log; echo "final-equiv $$level FAIL, no netlist written"; failed=$$((failed + 1)); continue; \
 	  fi; \
@@ -99,7 +103,7 @@ final-equiv:
 	    spantik_cpr) rtl="$(RTL_spantik_cpr)";; \
 	    *) echo "final-equiv $$level FAIL, no RTL list"; failed=$$((failed + 1)); continue;; \
 	  esac; \
-	  EQUIV_DIR=$$folder/equiv $(if $(ECO),KIT=update) tclsh tools/equiv.tcl $${level}$(RESULT) $$folder/net.v $$rtl \
+	  EQUIV_DIR=$$folder/equiv $(KIT_ENV) tclsh tools/equiv.tcl $${level}$(RESULT) $$folder/net.v $$rtl \
 	    > $$folder/equiv.log 2>&1; status=$$?; \
 	  grep 'Verdict' $$folder/equiv.log; \
 	  if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $$folder/equiv.log; then \

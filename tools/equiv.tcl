@@ -1,8 +1,8 @@
 set level [lindex $argv 0]
 set netlist [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-# An ECO level takes its level's settings, and the updated kit when KIT says so.
-regsub {_eco$} $level {} design
+# An ECO or trial level takes its level's settings, and the updated kit when KIT says so.
+regsub {_(eco|trial)$} $level {} design
 source flow/$design.tcl
 
 # FOLDER
