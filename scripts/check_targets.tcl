@@ -126,6 +126,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+if {[info exists env(ECO_TRIAL)]} {
+  source flow/eco_trial.tcl
+  lappend banned_masters {*}$ECO_TRIAL_BANNED
+}
 set kinds [lsort -unique [lmap name $banned_masters {regsub {_ASAP7_75t_\w+$} $name {}}]]
 set banned 0
 set found {}
@@ -140,6 +144,78 @@ if {[info exists env(KIT)] && $env(KIT) eq "update"} {
   judge banned [expr {$banned == 0}] $banned_value "none of the [llength $kinds] banned cells a Vt"
 } else {
   lappend results [list banned figure $banned_value "[llength $kinds] banned cells a Vt: [join $kinds { }]"]
+}
+
+# OUTLINE, PINS AND MEMORIES AFTER THE ECO
+# Under the updated kit the layout is compared with the frozen level's DEF
+# (FROZEN_DEF): the die and rows, every pin with its shapes, and the place and
+# orientation of every macro must be unchanged.
+proc def_section {text name} {
+  set first [string first "\n$name " $text]
+  set last [string first "\nEND $name\n" $text $first]
+  if {$first < 0 || $last < 0} {
+    unreadable "no $name section"
+  }
+  return [string range $text [string first "\n" $text [expr {$first + 1}]] $last]
+}
+
+proc def_outline {text} {
+  return [regexp -all -inline -line {^(?:DIEAREA|ROW) .*$} $text]
+}
+
+proc def_macros {text masters} {
+  set places {}
+  foreach {- name master status x y orient} [regexp -all -inline \
+      {\n\s*- (\S+) (\S+) \+ (FIXED|PLACED|LOCKED) \( (-?\d+) (-?\d+) \) (\w+)} [def_section $text COMPONENTS]] {
+    if {$master in $masters} {
+      dict set places $name "$master $x $y $orient"
+    }
+  }
+  return $places
+}
+
+if {[info exists env(KIT)] && $env(KIT) eq "update"} {
+  if {![info exists env(FROZEN_DEF)] || ![file readable $env(FROZEN_DEF)]} {
+    unreadable "FROZEN_DEF names no readable frozen layout"
+  }
+  set file [open $def_file]
+  set final_text [read $file]
+  close $file
+  set file [open $env(FROZEN_DEF)]
+  set frozen_text [read $file]
+  close $file
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set macro_masters [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]]
+
+  set final_outline [def_outline $final_text]
+  set frozen_outline [def_outline $frozen_text]
+  judge eco/outline [expr {[llength $final_outline] > 1 && $final_outline eq $frozen_outline}] \
+    "[llength $final_outline] die and row lines, [expr {$final_outline eq $frozen_outline ? "as" : "differing from"}] $env(FROZEN_DEF)" \
+    "die and rows unchanged"
+
+  set final_pins [split [string trim [def_section $final_text PINS]] \n]
+  set frozen_pins [split [string trim [def_section $frozen_text PINS]] \n]
+  set differing 0
+  foreach line $final_pins other $frozen_pins {
+    if {$line ne $other} {
+      incr differing
+    }
+  }
+  judge eco/pins [expr {[llength $final_pins] > 0 && $differing == 0}] \
+    "[regexp -all {\n\s*- } "\n[join $final_pins \n]"] pins, $differing of [llength $final_pins] lines differing" \
+    "pins and their shapes unchanged"
+
+  set final_macros [def_macros $final_text $macro_masters]
+  set frozen_macros [def_macros $frozen_text $macro_masters]
+  set moved [lmap name [lsort -unique [concat [dict keys $final_macros] [dict keys $frozen_macros]]] {
+    if {[dict exists $final_macros $name] && [dict exists $frozen_macros $name]
+        && [dict get $final_macros $name] eq [dict get $frozen_macros $name]} continue
+    set name
+  }]
+  judge eco/macros [expr {[dict size $final_macros] > 0 && [dict size $final_macros] == [llength $macros]
+      && [llength $moved] == 0}] \
+    "macros: [dict size $final_macros] ([join $macro_masters {, }])[expr {[llength $moved] ? ", changed: [join [lrange $moved 0 3] {, }]" : ", none changed"}]" \
+    "memories and partitions in place"
 }
 
 # UPDATE LOOP LATENCY
