@@ -8,15 +8,15 @@ LEVELS := cpr_lane spantik_cpr
 # An ECO level is built in a folder of its own by its level's flow, with the
 # updated kit.
 ECO_LEVELS := $(addsuffix _eco,$(LEVELS))
-level_design = $(patsubst %_eco,%,$(1))
-level_env = $(if $(filter %_eco,$(1)),KIT=update)
+level_design = $(patsubst %_trial,%,$(patsubst %_eco,%,$(1)))
+level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT=update ECO_TRIAL=1)
 
 # One tool runs at a time, so that the flow keeps to its thread count.
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all place route views handoff signoff equiv formal drc-review ci ci-flow images clean FORCE \
+.PHONY: all place route views handoff signoff equiv formal drc-review eco-trial results ci ci-flow images clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
   eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 
@@ -31,10 +31,11 @@ RTL_spantik_cpr := rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(w
 # Besides these, a stage reads the database of the stage before it. The top
 # is placed with the abstract and timing views of the routed lane, and its
 # GDS takes in the lane's.
-# An ECO stage also reads the updated kit.
+# An ECO stage also reads the updated kit, and the ECO trial its own settings.
 settings = flow/$(call level_design,$(1)).tcl constraints/$(call level_design,$(1))_func.sdc \
   constraints/$(call level_design,$(1))_shift.sdc flow/kit.tcl flow/setup.tcl flow/checks.tcl tools/tools.mk \
-  $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco,$(1)),build/kit_update/banned.txt)
+  $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco %_trial,$(1)),build/kit_update/banned.txt) \
+  $(if $(filter %_trial,$(1)),flow/eco_trial.tcl)
 SETTINGS = $(call settings,$*)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
 ECO_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_eco/,$(LANE_VIEWS))
@@ -46,6 +47,7 @@ BLOCK_GDS_cpr_lane :=
 BLOCK_GDS_spantik_cpr := build/cpr_lane/6_final.gds
 BLOCK_GDS_cpr_lane_eco :=
 BLOCK_GDS_spantik_cpr_eco := build/cpr_lane_eco/6_final.gds
+BLOCK_GDS_cpr_lane_trial :=
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -87,6 +89,8 @@ build/%/stamps/gds: build/%/6_final.def $$(BLOCK_GDS_$$*) $$(SETTINGS) FORCE
 build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
 	$(stamp)
 build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
+	$(stamp)
+build/%_trial/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_trial) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
@@ -155,6 +159,16 @@ build/%_eco/5_3_fill.odb: build/%_eco/stamps/eco
 	$(call layout,$*_eco,flow/eco.tcl,5_eco)
 	$(call layout,$*_eco,flow/shift_round.tcl,5_eco_shift,FROM=5_eco TO=5_3_fill)
 
+# ECO TRIAL
+# The frozen levels hold no banned cell, so the ECO's replacement and repair
+# rounds have nothing to do. The trial runs the same ECO on the frozen lane
+# with the extra bans and hold margin of flow/eco_trial.tcl, so that both
+# rounds work, then our checks and the sign-off command on the result. It is
+# no deliverable.
+build/%_trial/5_3_fill.odb: build/%_trial/stamps/eco
+	$(call layout,$*_trial,flow/eco.tcl,5_eco)
+	$(call layout,$*_trial,flow/shift_round.tcl,5_eco_shift,FROM=5_eco TO=5_3_fill)
+
 # FINAL DATABASE, PARASITICS AND TIMING
 # Timing is reported at the slow and fast corners with the extracted
 # parasitics, one mode a session.
@@ -178,6 +192,7 @@ MACRO_LEFS_cpr_lane := $(PLATFORM)/lef/fakeregfile_64x64.lef
 MACRO_LEFS_spantik_cpr := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane/views/cpr_lane.lef
 MACRO_LEFS_cpr_lane_eco := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_eco := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_eco/views/cpr_lane.lef
+MACRO_LEFS_cpr_lane_trial := $(MACRO_LEFS_cpr_lane)
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -316,6 +331,22 @@ drc-review:
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
+# The ECO trial of the lane, with our checks and the sign-off command.
+TRIAL_FAILED := build/cpr_lane_trial.failed
+
+eco-trial: build/cpr_lane_trial/6_final.odb build/cpr_lane_trial/6_final.gds
+	@rm -f $(TRIAL_FAILED)
+	$(MAKE) checks TRIAL=1 CHECK_LEVELS=cpr_lane CHECK_STEPS="scan-shift check-targets final-equiv" || touch $(TRIAL_FAILED)
+	signoff run signoff/cpr_lane_trial.toml || touch $(TRIAL_FAILED)
+	@if [ -e $(TRIAL_FAILED) ]; then echo "eco-trial: a step failed"; exit 1; fi
+
+# Every result that the README gives: the release sign-off, the ECO trial
+# and the DRC review, about seven hours in all.
+results:
+	$(MAKE) signoff RELEASE=1
+	$(MAKE) eco-trial
+	$(MAKE) drc-review
+
 # The lane through placement, then its last netlist against the RTL.
 ci-flow: cpr_lane-place cpr_lane-equiv
 
@@ -323,6 +354,6 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) handoff kit_update)
+	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) cpr_lane_trial handoff kit_update)
 
 FORCE:

@@ -9,6 +9,19 @@ read_sdc $FUNC_SDC
 
 source_hook eco
 
+# TRIAL
+if {[info exists ::env(ECO_TRIAL)]} {
+  source flow/eco_trial.tcl
+  lappend BANNED_CELLS {*}$ECO_TRIAL_BANNED
+  set ECO_HOLD_MARGIN $ECO_TRIAL_HOLD_MARGIN
+}
+foreach name $BANNED_CELLS {
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $ROUTING_ADJUSTMENT {

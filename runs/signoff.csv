@@ -30,6 +30,22 @@ cpr_lane_eco,setup_slack_ns,0.057997
 cpr_lane_eco,synth_cells,13818
 cpr_lane_eco,timed_endpoints,8429
 cpr_lane_eco,wire_length_um,75346.4
+cpr_lane_trial,bench_port_latency_cycles,32
+cpr_lane_trial,bench_symbols_per_cycle,8
+cpr_lane_trial,bench_update_loop_cycles,35
+cpr_lane_trial,cell_area_um2,2314.41
+cpr_lane_trial,core_area_um2,4533.56
+cpr_lane_trial,die_area_um2,4533.56
+cpr_lane_trial,eco_changed_cells_pct,2.58919
+cpr_lane_trial,excepted_endpoints,0
+cpr_lane_trial,exceptions,1
+cpr_lane_trial,hold_slack_ns,0.012562
+cpr_lane_trial,period_ns,0.941
+cpr_lane_trial,power_mw,12.6397
+cpr_lane_trial,setup_slack_ns,0.040514
+cpr_lane_trial,synth_cells,13818
+cpr_lane_trial,timed_endpoints,8429
+cpr_lane_trial,wire_length_um,75668.1
 spantik_cpr,bench_port_latency_cycles,32
 spantik_cpr,bench_symbols_per_cycle,8
 spantik_cpr,bench_update_loop_cycles,35

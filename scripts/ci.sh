@@ -61,12 +61,13 @@ else
 fi
 
 # KIT UPDATE
-# The updated kit is built from the installed one, and the ECO
+# The updated kit is built from the installed one, and the ECO and ECO trial
 # configurations are read with their design check, and held to the locked
 # limits where the lock is at hand.
 step kit-update make build/kit_update/banned.txt
 step lane-eco-lock signoff run signoff/cpr_lane_eco.toml --only lock,design --out "$out/lane-eco-lock"
 step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock,design --out "$out/top-eco-lock"
+step lane-trial-lock signoff run signoff/cpr_lane_trial.toml --only lock,design --out "$out/lane-trial-lock"
 
 if ((${#failed[@]})); then
     echo "ci: failed: ${failed[*]}"

@@ -1,0 +1,13 @@
+# BANNED CELLS
+# Four-input AOI and OAI cells of the two Vts in use stand in for the
+# update's five-input ones, which the frozen lane does not hold. The updated
+# Liberty keeps them, so the ECO also bars them from repair.
+set ECO_TRIAL_BANNED {
+  AOI22x1_ASAP7_75t_L AOI22x1_ASAP7_75t_SL
+  OAI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_SL
+}
+
+# REPAIR
+# A hold margin above the frozen lane's fast-corner hold slack, so that the
+# repair round has endpoints to mend.
+set ECO_TRIAL_HOLD_MARGIN 12
