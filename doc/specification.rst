@@ -656,6 +656,18 @@ SLVT limit of 25%, and the frozen shares are 13.1% in the lane and 6.5% at the
 top. With the tables placed apart by the channel (runs record 17), the
 update costs the top 6.2 ps, and its SLVT share is 6.8%.
 
+Because the real update leaves the ECO's replacement and repair rounds with
+nothing to do, ``make eco-trial`` runs the same ECO stage on the frozen lane
+with the four-input AOI22 and OAI22 x1 cells of both Vts banned as well, and
+with a hold margin of 12 ps (runs record 27). These stand in for five-input
+cells, and each is replaced by its AND-OR or OR-AND twin and an inverter in
+the same way. The 51 replacements cost the lane 17.5 ps of setup at sign-off
+on top of the wire change, which leaves +40.5 ps, and the repair raises
+hold at the fast corner to +12.6 ps. Frozen lane to trial, the loss is
+20.2 ps, inside the 30 ps margin. The SLVT share falls to 12.9%, since
+only the inverters of the four SLVT replacements are new SLVT cells, so the
+reserve stays at 0%.
+
 RTL freeze
 ----------
 

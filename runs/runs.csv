@@ -72,3 +72,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 26_full_drc_and_mutant_proof,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,e290f49
 26_full_drc_and_mutant_proof,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,e290f49
 26_full_drc_and_mutant_proof,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,e290f49
+27_eco_trial,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,bdfd30b
+27_eco_trial,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,bdfd30b
+27_eco_trial,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,bdfd30b
+27_eco_trial,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,bdfd30b
+27_eco_trial,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,bdfd30b
