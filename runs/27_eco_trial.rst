@@ -113,7 +113,7 @@ clean build folder in 52.5 minutes::
   SIGNOFF PASS cpr_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS spantik_cpr_eco: 31 passed; not applicable: antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
+  xcheck PASS
 
 Both proofs gave their expected verdicts. The final DEFs equal those of
 record 26 byte for byte (lane 4393a851..., top f21cbb89..., the ECO levels
