@@ -2,10 +2,11 @@
 # What sign-off does not measure, on the final databases of both levels. Each
 # check runs every level and mode even after a failure, and fails at the end.
 # With ECO=1 the same checks read the ECO levels' results, and with TRIAL=1
-# the ECO trial's.
+# the ECO trial's, whose top holds the lane's real ECO.
 ECO ?=
 TRIAL ?=
 RESULT := $(if $(TRIAL),_trial,$(if $(ECO),_eco))
+LANE_RESULT := $(if $(TRIAL),_eco,$(RESULT))
 KIT_ENV := $(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update))
 CHECKS_DIR ?= build/checks$(RESULT)
 CHECK_LEVELS ?= cpr_lane spantik_cpr
@@ -32,7 +33,7 @@ scan-shift:
 	for level in $(CHECK_LEVELS); do \
 	  folder=$(CHECKS_DIR)/scan_shift/$$level; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if ! NETLIST=build/$${level}$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(RESULT)/6_final.v \
+	  if ! NETLIST=build/$${level}$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(LANE_RESULT)/6_final.v \
 	    tclsh scripts/scan_shift.tcl $$level $$folder > $$folder/chains.log 2>&1; then \
 	    cat $$folder/chains.log; echo "scan-shift $$level FAIL, no bench built"; failed=$$((failed + 1)); continue; \
 	  fi; \
@@ -57,8 +58,8 @@ flat-timing:
 	  for corner in slow fast; do \
 	    log=$(CHECKS_DIR)/flat_timing/flat_$${mode}_$$corner.log; \
 	    CORNER=$$corner MODE=$$mode RESULTS=$(CHECKS_DIR)/flat_timing \
-	      TOP_NETLIST=build/spantik_cpr$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(RESULT)/6_final.v \
-	      TOP_SPEF=build/spantik_cpr$(RESULT)/6_final_$$corner.spef LANE_SPEF=build/cpr_lane$(RESULT)/6_final_$$corner.spef \
+	      TOP_NETLIST=build/spantik_cpr$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(LANE_RESULT)/6_final.v \
+	      TOP_SPEF=build/spantik_cpr$(RESULT)/6_final_$$corner.spef LANE_SPEF=build/cpr_lane$(LANE_RESULT)/6_final_$$corner.spef \
 	      TOP_SDC=build/spantik_cpr$(RESULT)/6_final_$$mode.sdc \
 	      laypnr -threads $(CHECK_THREADS) -no_splash -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
 	    grep -e '^flat ' -e '^level ' -e '^top ' -e '^u_lane' -e '^crossing ' -e 'ERROR' -e '^Error' $$log; \
