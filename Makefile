@@ -48,6 +48,9 @@ BLOCK_GDS_spantik_cpr := build/cpr_lane/6_final.gds
 BLOCK_GDS_cpr_lane_eco :=
 BLOCK_GDS_spantik_cpr_eco := build/cpr_lane_eco/6_final.gds
 BLOCK_GDS_cpr_lane_trial :=
+BLOCK_GDS_spantik_cpr_trial := $(BLOCK_GDS_spantik_cpr_eco)
+VIEWS_cpr_lane_trial :=
+VIEWS_spantik_cpr_trial := $(ECO_LANE_VIEWS)
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -90,7 +93,7 @@ build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
 	$(stamp)
 build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
 	$(stamp)
-build/%_trial/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_trial) FORCE
+build/%_trial/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_trial) $$(VIEWS_$$*_trial) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
@@ -161,10 +164,10 @@ build/%_eco/5_3_fill.odb: build/%_eco/stamps/eco
 
 # ECO TRIAL
 # The frozen levels hold no banned cell, so the ECO's replacement and repair
-# rounds have nothing to do. The trial runs the same ECO on the frozen lane
-# with the extra bans and hold margin of flow/eco_trial.tcl, so that both
-# rounds work, then our checks and the sign-off command on the result. It is
-# no deliverable.
+# rounds have nothing to do. The trial runs the same ECO on both frozen
+# levels with the extra bans and hold margin of flow/eco_trial.tcl, so that
+# both rounds work, then our checks and the sign-off command on the result.
+# The top's trial holds the lane's real ECO. It is no deliverable.
 build/%_trial/5_3_fill.odb: build/%_trial/stamps/eco
 	$(call layout,$*_trial,flow/eco.tcl,5_eco)
 	$(call layout,$*_trial,flow/shift_round.tcl,5_eco_shift,FROM=5_eco TO=5_3_fill)
@@ -193,6 +196,7 @@ MACRO_LEFS_spantik_cpr := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane/vie
 MACRO_LEFS_cpr_lane_eco := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_eco := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_eco/views/cpr_lane.lef
 MACRO_LEFS_cpr_lane_trial := $(MACRO_LEFS_cpr_lane)
+MACRO_LEFS_spantik_cpr_trial := $(MACRO_LEFS_spantik_cpr_eco)
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -331,13 +335,15 @@ drc-review:
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
-# The ECO trial of the lane, with our checks and the sign-off command.
-TRIAL_FAILED := build/cpr_lane_trial.failed
+# The ECO trial of both levels, with our checks and the sign-off command.
+# The top's trial reads the lane's ECO, so the lane's sign-off runs first.
+TRIAL_FAILED := build/eco_trial.failed
 
-eco-trial: build/cpr_lane_trial/6_final.odb build/cpr_lane_trial/6_final.gds
+eco-trial: $(foreach level,$(LEVELS),build/$(level)_trial/6_final.odb build/$(level)_trial/6_final.gds)
 	@rm -f $(TRIAL_FAILED)
-	$(MAKE) checks TRIAL=1 CHECK_LEVELS=cpr_lane CHECK_STEPS="scan-shift check-targets final-equiv" || touch $(TRIAL_FAILED)
+	$(MAKE) checks TRIAL=1 || touch $(TRIAL_FAILED)
 	signoff run signoff/cpr_lane_trial.toml || touch $(TRIAL_FAILED)
+	signoff run signoff/spantik_cpr_trial.toml || touch $(TRIAL_FAILED)
 	@if [ -e $(TRIAL_FAILED) ]; then echo "eco-trial: a step failed"; exit 1; fi
 
 # Every result that the README gives: the release sign-off, the ECO trial
@@ -354,6 +360,6 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) cpr_lane_trial handoff kit_update)
+	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) $(addsuffix _trial,$(LEVELS)) handoff kit_update)
 
 FORCE:

@@ -79,3 +79,20 @@ spantik_cpr_eco,setup_slack_ns,0.055058
 spantik_cpr_eco,synth_cells,17684
 spantik_cpr_eco,timed_endpoints,24981
 spantik_cpr_eco,wire_length_um,256384
+spantik_cpr_trial,bench_port_latency_cycles,32
+spantik_cpr_trial,bench_symbols_per_cycle,8
+spantik_cpr_trial,bench_update_loop_cycles,35
+spantik_cpr_trial,cell_area_um2,3779.63
+spantik_cpr_trial,core_area_um2,30411.6
+spantik_cpr_trial,die_area_um2,30411.6
+spantik_cpr_trial,eco_changed_cells_pct,2.59241
+spantik_cpr_trial,excepted_endpoints,8
+spantik_cpr_trial,exceptions,5
+spantik_cpr_trial,hold_slack_ns,0.009972
+spantik_cpr_trial,max_delays_ns,0.941
+spantik_cpr_trial,period_ns,0.941
+spantik_cpr_trial,power_mw,81.1384
+spantik_cpr_trial,setup_slack_ns,0.05506
+spantik_cpr_trial,synth_cells,17684
+spantik_cpr_trial,timed_endpoints,24981
+spantik_cpr_trial,wire_length_um,257061
