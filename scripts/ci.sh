@@ -68,6 +68,7 @@ step kit-update make build/kit_update/banned.txt
 step lane-eco-lock signoff run signoff/cpr_lane_eco.toml --only lock,design --out "$out/lane-eco-lock"
 step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock,design --out "$out/top-eco-lock"
 step lane-trial-lock signoff run signoff/cpr_lane_trial.toml --only lock,design --out "$out/lane-trial-lock"
+step top-trial-lock signoff run signoff/spantik_cpr_trial.toml --only lock,design --out "$out/top-trial-lock"
 
 if ((${#failed[@]})); then
     echo "ci: failed: ${failed[*]}"
