@@ -200,8 +200,9 @@ Findings
      - closed: the trial ran as the ECO itself after RTL freeze and cost
        3.6 ps of setup with no banned cell to replace, so the margin stays at
        30 ps with a 0% SLVT reserve, and both ECO levels pass sign-off under
-       the updated kit (runs record 15). A trial with 51 four-input AOI and
-       OAI cells replaced lost 20.2 ps and passes sign-off (runs record 27)
+       the updated kit (runs record 15). A trial that replaces four-input
+       AOI and OAI cells (51 in the lane, 35 at the top) lost at most
+       20.2 ps and passes sign-off at both levels (runs records 27 and 28)
    * - R17
      - serious
      - STATUS.STOPPED rose before the last tap update, so a tap write could

@@ -657,16 +657,22 @@ top. With the tables placed apart by the channel (runs record 17), the
 update costs the top 6.2 ps, and its SLVT share is 6.8%.
 
 Because the real update leaves the ECO's replacement and repair rounds with
-nothing to do, ``make eco-trial`` runs the same ECO stage on the frozen lane
-with the four-input AOI22 and OAI22 x1 cells of both Vts banned as well, and
-with a hold margin of 12 ps (runs record 27). These stand in for five-input
-cells, and each is replaced by its AND-OR or OR-AND twin and an inverter in
-the same way. The 51 replacements cost the lane 17.5 ps of setup at sign-off
-on top of the wire change, which leaves +40.5 ps, and the repair raises
-hold at the fast corner to +12.6 ps. Frozen lane to trial, the loss is
-20.2 ps, inside the 30 ps margin. The SLVT share falls to 12.9%, since
-only the inverters of the four SLVT replacements are new SLVT cells, so the
-reserve stays at 0%.
+nothing to do, ``make eco-trial`` runs the same ECO stage on both frozen
+levels with the four-input AOI22 and OAI22 x1 cells of both Vts banned as
+well, and with a hold margin 7 ps above each level's ECO margin (runs
+records 27 and 28). These stand in for five-input cells, and each is
+replaced by its AND-OR or OR-AND twin and an inverter in the same way. The
+top's trial holds the lane's real ECO.
+
+- In the lane, the 51 replacements cost 17.5 ps of setup at sign-off on top
+  of the wire change, which leaves +40.5 ps, and the repair raises hold at
+  the fast corner to +12.6 ps. Frozen lane to trial, the loss is 20.2 ps,
+  inside the 30 ps margin.
+- At the top, the 35 replacements lie off the worst paths, so setup stays
+  at the ECO's +55.1 ps, and the repair raises hold to +10.0 ps.
+- Each level changes 2.6% of its cells. The SLVT shares fall to 12.9% and
+  7.7%, since only the inverters of the SLVT replacements are new SLVT
+  cells, so the reserve stays at 0%.
 
 RTL freeze
 ----------

@@ -77,3 +77,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 27_eco_trial,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,bdfd30b
 27_eco_trial,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,bdfd30b
 27_eco_trial,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,bdfd30b
+28_eco_trial_top,spantik_cpr_trial,sign-off,55.1,0,10.0,0,0,3779.6,35ca0c8
