@@ -78,3 +78,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 27_eco_trial,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,bdfd30b
 27_eco_trial,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,bdfd30b
 28_eco_trial_top,spantik_cpr_trial,sign-off,55.1,0,10.0,0,0,3779.6,35ca0c8
+29_final_release,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,1342804
+29_final_release,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,1342804
+29_final_release,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,1342804
+29_final_release,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,1342804
+29_final_release,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,1342804
+29_final_release,spantik_cpr_trial,sign-off,55.1,0,10.0,0,0,3779.6,1342804
