@@ -1,10 +1,10 @@
 Spantik-CPR design review
 =========================
 
-Spantik-CPR, the polarization demultiplexer and carrier phase recovery of one
-subcarrier, was reviewed against its requirements by readers who had no part
-in the plan. They worked concrete cases through it step by step and reported
-only faults that they could show, each with its failing case. R1 to R12 come
+The plan of Spantik-CPR, the polarization demultiplexer and carrier phase
+recovery of one subcarrier, was reviewed against its requirements for three
+kinds of fault: ordinary operation, limits and mode changes, and budgets.
+Each finding gives a concrete failing case. R1 to R12 come
 from the review of the first plan, and R13 to R18 from a second reading of it.
 R19 onwards come from the review of the later changes in the specification:
 the longer arctangent pipeline and the 32-cycle port latency, the 36-cycle
