@@ -28,3 +28,7 @@ frozen top mutants 91 and 111 were both set aside and 104 survived, so
 control read 95% with the main bench alone. At the ECO top 91 was set aside,
 111 and 104 survived, and control read 90%. The lane read 96.7% and 70% at
 both stages, as before.
+
+CI from a fresh clone of 3ac6f75 (a change of the design review's
+introduction alone), with an empty HOME and eight jobs alone on the
+machine, passed in 17.2 minutes (``ci: passed``, exit 0).
