@@ -1,8 +1,9 @@
 set level [lindex $argv 0]
 set netlist [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-# An ECO or trial level takes its level's settings, and the updated kit when KIT says so.
-regsub {_(eco|trial)$} $level {} design
+# An ECO, trial or grade level takes its level's settings, the updated kit
+# when KIT says so, and a grade's settings when GRADE says so.
+regsub {_(eco|trial|[0-9]+)$} $level {} design
 source flow/$design.tcl
 
 # FOLDER

@@ -5,9 +5,12 @@ source flow/$design.tcl
 # LIBRARIES
 # LVT comes first, so it sets the units and gives the flops, SLVT follows for
 # the critical paths, and the macros come last because their views are in ns.
+# The cells come from the kit that the level is built on: the installed one,
+# or the updated one for a speed grade, whose Liberty leaves the banned cells
+# out.
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    read_liberty [glob $LIBERTY_DIR/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
 foreach macro $SYNTH_MACRO_LIBS {
@@ -49,7 +52,13 @@ read_sdc -read_dir /opt/signoff $FUNC_SDC
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # SYNTHESIS
-synthesize -stages $results/synth_stages
+# A level's settings may add options of synthesis and figures of the layout
+# estimate (SYNTH_OPTIONS, SYNTH_ESTIMATE); the 1.0625 GHz levels set none.
+if {[info exists SYNTH_ESTIMATE]} {
+  set_layout_estimate -figures $SYNTH_ESTIMATE
+}
+set options [expr {[info exists SYNTH_OPTIONS] ? $SYNTH_OPTIONS : {}}]
+synthesize -stages $results/synth_stages {*}$options
 report_results > $results/synth_results.txt
 report_estimate -path_count 4 > $results/synth_paths.txt
 report_cell_usage -flat > $results/synth_usage.txt

@@ -11,7 +11,7 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 # searched for one.
 define synthesize
 	@mkdir -p build/$(1)
-	DESIGN=$(1) RESULTS=build/$(1) RTL_FILES="$(RTL_$(1))" \
+	DESIGN=$(call level_design,$(1)) RESULTS=build/$(1) $(call level_env,$(1)) RTL_FILES="$(RTL_$(1))" \
 	  gatesyn tools/synth.tcl > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
 	@! grep 'Warning: \[SDC-' build/$(1)/synth.log
 	@grep 'FLOW-040' build/$(1)/synth.log
@@ -37,6 +37,6 @@ endef
 # EQUIVALENCE
 # $(call equivalence,LEVEL,NETLIST) proves the netlist equal to RTL_LEVEL.
 define equivalence
-	tclsh tools/equiv.tcl $(1) $(2) $(RTL_$(1)) > build/$(1)/equiv.log 2>&1 || { tail -30 build/$(1)/equiv.log; exit 1; }
+	$(call level_env,$(1)) tclsh tools/equiv.tcl $(1) $(2) $(RTL_$(1)) > build/$(1)/equiv.log 2>&1 || { tail -30 build/$(1)/equiv.log; exit 1; }
 	@grep 'Verdict' build/$(1)/equiv.log
 endef
