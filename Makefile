@@ -8,8 +8,15 @@ LEVELS := cpr_lane spantik_cpr
 # An ECO level is built in a folder of its own by its level's flow, with the
 # updated kit.
 ECO_LEVELS := $(addsuffix _eco,$(LEVELS))
-level_design = $(patsubst %_trial,%,$(patsubst %_eco,%,$(1)))
-level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT=update ECO_TRIAL=1)
+
+# The 1250 MHz grade builds both levels again from the frozen RTL, on the
+# updated kit, in folders of their own, with the settings of
+# flow/LEVEL_1250.tcl and the floorplan of the 1.0625 GHz level.
+GRADE := 1250
+GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
+level_design = $(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(1))))
+level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT=update ECO_TRIAL=1)$(if \
+  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))
 
 # One tool runs at a time, so that the flow keeps to its thread count.
 .NOTPARALLEL:
@@ -18,24 +25,30 @@ level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT
 .SECONDEXPANSION:
 .PHONY: all place route views handoff signoff equiv formal drc-review eco-trial results ci ci-flow images clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
-  eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
+  eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views) \
+  grade $(foreach level,$(GRADE_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv)
 
-all: place equiv route views eco
+all: place equiv route views eco grade
 
 # RTL
 RTL_cpr_lane := rtl/spantik_pkg.sv rtl/cpr_clock_gate.sv rtl/cpr_delay_ram.sv \
   $(sort $(wildcard rtl/lane_*.sv)) rtl/cpr_lane.sv
 RTL_spantik_cpr := rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+$(foreach level,$(LEVELS),$(eval RTL_$(level)_$(GRADE) := $(RTL_$(level))))
 
 # STAGE INPUTS
 # Besides these, a stage reads the database of the stage before it. The top
 # is placed with the abstract and timing views of the routed lane, and its
 # GDS takes in the lane's.
 # An ECO stage also reads the updated kit, and the ECO trial its own settings.
+# A grade's stage reads the updated kit and the grade's settings and SDC, and
+# its floorplan the 1.0625 GHz level's floorplan.
 settings = flow/$(call level_design,$(1)).tcl constraints/$(call level_design,$(1))_func.sdc \
   constraints/$(call level_design,$(1))_shift.sdc flow/kit.tcl flow/setup.tcl flow/checks.tcl tools/tools.mk \
-  $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco %_trial,$(1)),build/kit_update/banned.txt) \
-  $(if $(filter %_trial,$(1)),flow/eco_trial.tcl)
+  $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco %_trial %_$(GRADE),$(1)),build/kit_update/banned.txt) \
+  $(if $(filter %_trial,$(1)),flow/eco_trial.tcl) \
+  $(if $(filter %_$(GRADE),$(1)),flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
+frozen_floorplan = $(if $(filter %_$(GRADE),$(1)),build/$(call level_design,$(1))/2_floorplan.def)
 SETTINGS = $(call settings,$*)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
 ECO_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_eco/,$(LANE_VIEWS))
@@ -51,6 +64,11 @@ BLOCK_GDS_cpr_lane_trial :=
 BLOCK_GDS_spantik_cpr_trial := $(BLOCK_GDS_spantik_cpr_eco)
 VIEWS_cpr_lane_trial :=
 VIEWS_spantik_cpr_trial := $(ECO_LANE_VIEWS)
+GRADE_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_$(GRADE)/,$(LANE_VIEWS))
+VIEWS_cpr_lane_$(GRADE) :=
+VIEWS_spantik_cpr_$(GRADE) := $(GRADE_LANE_VIEWS)
+BLOCK_GDS_cpr_lane_$(GRADE) :=
+BLOCK_GDS_spantik_cpr_$(GRADE) := build/cpr_lane_$(GRADE)/6_final.gds
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -65,7 +83,8 @@ endef
 
 build/%/stamps/synth: $$(RTL_$$*) $$(SETTINGS) tools/synth.tcl FORCE
 	$(stamp)
-build/%/stamps/floorplan: build/%/synth.v flow/%_floorplan.tcl flow/%_pdn.tcl $$(VIEWS_$$*) $$(SETTINGS) FORCE
+build/%/stamps/floorplan: build/%/synth.v flow/$$(call level_design,$$*)_floorplan.tcl flow/$$(call level_design,$$*)_pdn.tcl \
+  flow/frozen_floorplan.tcl   $$(call frozen_floorplan,$$*) $$(VIEWS_$$*) $$(SETTINGS) FORCE
 	$(stamp)
 build/%/stamps/scan: build/%/2_floorplan.odb flow/scan_swap.tcl $$(SETTINGS) FORCE
 	$(stamp)
@@ -104,7 +123,7 @@ build/%/synth.v: build/%/stamps/synth
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 build/%/2_floorplan.odb: build/%/stamps/floorplan
-	$(call layout,$*,flow/$*_floorplan.tcl,2_floorplan)
+	$(call layout,$*,flow/$(call level_design,$*)_floorplan.tcl,2_floorplan)
 
 build/%/2_scan.odb: build/%/stamps/scan
 	$(call layout,$*,flow/scan_swap.tcl,2_scan)
@@ -197,6 +216,8 @@ MACRO_LEFS_cpr_lane_eco := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_eco := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_eco/views/cpr_lane.lef
 MACRO_LEFS_cpr_lane_trial := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_trial := $(MACRO_LEFS_spantik_cpr_eco)
+MACRO_LEFS_cpr_lane_$(GRADE) := $(MACRO_LEFS_cpr_lane)
+MACRO_LEFS_spantik_cpr_$(GRADE) := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_$(GRADE)/views/cpr_lane.lef
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -217,6 +238,7 @@ build/%/views.done: build/%/stamps/views
 	@touch $@
 $(LANE_VIEWS): build/cpr_lane/views.done ;
 $(ECO_LANE_VIEWS): build/cpr_lane_eco/views.done ;
+$(GRADE_LANE_VIEWS): build/cpr_lane_$(GRADE)/views.done ;
 
 # HAND-OFF
 # GDS, abstract, Liberty and SPEF of each corner, netlist, SDC of each mode
@@ -254,12 +276,12 @@ doc/images/%_routed.png: build/%/6_final.def flow/picture.tcl
 	convert build/$*/6_final.png -resize '800x>' -colors 16 png8:$@
 
 # TARGETS
-$(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
-$(foreach level,$(LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
 lane-%: cpr_lane-% ;
 top-%: spantik_cpr-% ;
 
@@ -271,7 +293,10 @@ views: cpr_lane-views spantik_cpr-views
 
 eco: $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 
-handoff: views eco
+# The 1250 MHz grade: both levels routed, with their views and proofs.
+grade: $(foreach level,$(GRADE_LEVELS),$(level)-route $(level)-views $(level)-equiv)
+
+handoff: views eco grade
 
 # SIGN-OFF
 # Both levels and their ECOs from a clean tree, then the sign-off command on
@@ -360,6 +385,6 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) $(addsuffix _trial,$(LEVELS)) handoff kit_update)
+	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(addsuffix _trial,$(LEVELS)) handoff kit_update)
 
 FORCE:

@@ -1,5 +1,12 @@
+# CORE CLOCK PERIOD
+# 941 ps for the 1.0625 GHz design. A speed grade's own SDC sets clk_period
+# first and then reads this file, so that both share every other constraint.
+if {![info exists ::clk_period]} {
+  set ::clk_period 941
+}
+
 # CLOCK
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $::clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

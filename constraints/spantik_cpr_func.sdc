@@ -1,9 +1,16 @@
+# CORE CLOCK PERIOD
+# 941 ps for the 1.0625 GHz design. A speed grade's own SDC sets clk_period
+# first and then reads this file, so that both share every other constraint.
+if {![info exists ::clk_period]} {
+  set ::clk_period 941
+}
+
 # CLOCKS
 # axi_clk is clk divided by two outside the block, with rising edges aligned at
 # the pins. Both are timed together, so every path between them is a
 # synchronous path of one clk cycle.
-create_clock -name clk -period 941 [get_ports clk]
-create_clock -name axi_clk -period 1882 [get_ports axi_clk]
+create_clock -name clk -period $::clk_period [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $::clk_period}] [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -50,7 +57,7 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # may sample either value.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # SCAN PORTS

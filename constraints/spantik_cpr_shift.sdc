@@ -1,3 +1,11 @@
+# CORE CLOCK PERIOD
+# The functional period of clk, 941 ps for the 1.0625 GHz design, bounds the
+# reset inputs below. A speed grade's own SDC sets clk_period first and then
+# reads this file, so that both share every other constraint.
+if {![info exists ::clk_period]} {
+  set ::clk_period 941
+}
+
 # CLOCKS
 # Both clocks shift at 10 ns with rising edges aligned.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -43,7 +51,7 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # hold check, since it may sample either value.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # SCAN PORTS

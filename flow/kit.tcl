@@ -18,3 +18,9 @@ if {$KIT_UPDATE} {
   set RCX_RULES $kit/rcx_patterns.rules
   set BANNED_CELLS {}
 }
+
+# SPEED GRADE
+# A speed grade builds a level with its own settings, flow/LEVEL_GRADE.tcl,
+# which the level's settings read last, so that they change only what the
+# grade needs. GRADE names it (1250 for the 1250 MHz grade).
+set GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]

@@ -15,8 +15,9 @@ source flow/checks.tcl
 set ::clock_tree_built 1
 read_sdc $SHIFT_SDC
 
-source_hook [expr {$KIT_UPDATE ? "eco" : "detail_route"}]
-set margin [expr {$KIT_UPDATE ? $ECO_HOLD_MARGIN : $ROUTED_HOLD_MARGIN}]
+set eco [expr {$env(FROM) eq "5_eco"}]
+source_hook [expr {$eco ? "eco" : "detail_route"}]
+set margin [expr {$eco ? $ECO_HOLD_MARGIN : $ROUTED_HOLD_MARGIN}]
 set block [ord::get_db_block]
 set fillers 0
 foreach inst [$block getInsts] {

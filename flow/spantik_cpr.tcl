@@ -1,7 +1,14 @@
 source flow/kit.tcl
 
-# The ECO of the top is built on the lane's ECO.
-set lane_views [expr {$KIT_UPDATE ? "build/cpr_lane_eco/views" : "build/cpr_lane/views"}]
+# The ECO of the top is built on the lane's ECO, and a speed grade's top on
+# that grade's lane.
+if {$GRADE ne ""} {
+  set lane_views build/cpr_lane_$GRADE/views
+} elseif {$KIT_UPDATE} {
+  set lane_views build/cpr_lane_eco/views
+} else {
+  set lane_views build/cpr_lane/views
+}
 
 # CONSTRAINTS
 set FUNC_SDC constraints/spantik_cpr_func.sdc
@@ -79,3 +86,7 @@ set MIN_CLOCK_LAYER M4
 set ROUTING_ADJUSTMENT {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 set FILLER_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+if {$GRADE ne ""} {
+  source flow/spantik_cpr_$GRADE.tcl
+}

@@ -56,18 +56,33 @@ foreach inst [$block getInsts] {
 }
 set top_area [expr {$cell_area * $PLACEMENT_GROWTH + $memory_area}]
 
-# OUTLINE
-# The channel is a whole number of rows within its 10 um, and the strips a
-# whole number of sites within 6 um. The column runs from the south edge to the
-# north edge and takes the top's area at 56%. The strips and the channel add
-# room for the port registers and repeaters.
 set channel [expr {floor($CHANNEL / $row_height) * $row_height}]
 set strip [expr {floor($PORT_STRIP / $site_width) * $site_width}]
 set height [expr {2 * $lane_height + $channel}]
-set column [expr {ceil($top_area / $CORE_UTILIZATION / $height / $site_width) * $site_width}]
-set width [expr {2 * $strip + 2 * $lane_width + $column}]
-initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
-source $kit/openRoad/make_tracks.tcl
+if {[info exists FROZEN_FLOORPLAN]} {
+  # FROZEN OUTLINE
+  # A speed grade takes the die, rows, tracks, pins and every lane's and
+  # table's place and orientation from the 1.0625 GHz top's floorplan. The
+  # column is what the die leaves between the lanes and strips.
+  source flow/frozen_floorplan.tcl
+  read_frozen_floorplan $FROZEN_FLOORPLAN $results/2_frozen.def
+  set die [$block getDieArea]
+  set width [microns [$die dx]]
+  if {abs([microns [$die dy]] - $height) > 1e-6} {
+    error "the frozen outline is [microns [$die dy]] um high, and the lanes and channel take $height um"
+  }
+  set column [expr {$width - 2 * $strip - 2 * $lane_width}]
+} else {
+  # OUTLINE
+  # The channel is a whole number of rows within its 10 um, and the strips a
+  # whole number of sites within 6 um. The column runs from the south edge to the
+  # north edge and takes the top's area at 56%. The strips and the channel add
+  # room for the port registers and repeaters.
+  set column [expr {ceil($top_area / $CORE_UTILIZATION / $height / $site_width) * $site_width}]
+  set width [expr {2 * $strip + 2 * $lane_width + $column}]
+  initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+  source $kit/openRoad/make_tracks.tcl
+}
 puts [format "top outline %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um, column %.3f um, channel %.2f um, strips %.3f um" \
   $width $height [expr {$width / $height}] $lane_width $lane_height $column $channel $strip]
 
@@ -83,7 +98,9 @@ foreach {name x y orientation} [list \
   u_lane1 $west $north MX \
   u_lane2 $east $north R180 \
   u_lane3 $east 0 MY] {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  if {![info exists FROZEN_FLOORPLAN]} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
   odb::dbBox_create [$block findInst $name] {*}[lrepeat 4 [expr {round($MACRO_HALO * $dbu)}]]
 }
 
@@ -105,7 +122,11 @@ set upper [expr {$north + $MACRO_HALO}]
 foreach name [lsort [lmap inst $memories {$inst getName}]] \
   {x y orientation} [list $pair_left $lower R0 $pair_right $lower MY $pair_left $upper R0 $pair_right $upper MY] {
   set inst [$block findInst $name]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  if {[info exists FROZEN_FLOORPLAN]} {
+    set orientation [$inst getOrient]
+  } else {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
   odb::dbBox_create $inst {*}[lrepeat 4 [expr {round($MACRO_HALO * $dbu)}]]
 
   # Only repair buffers may stand in front of the pins, where the memory
@@ -153,22 +174,26 @@ proc spread_pins {ports x} {
     incr index
   }
 }
-set equalizer [get_ports eq_*]
-set fec [get_ports fec_*]
-spread_pins $equalizer 0
-spread_pins $fec $width
+if {[info exists FROZEN_FLOORPLAN]} {
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+} else {
+  set equalizer [get_ports eq_*]
+  set fec [get_ports fec_*]
+  spread_pins $equalizer 0
+  spread_pins $fec $width
 
-set south {}
-foreach port [get_ports *] {
-  if {$port ni $equalizer && $port ni $fec} {
-    lappend south $port
+  set south {}
+  foreach port [get_ports *] {
+    if {$port ni $equalizer && $port ni $fec} {
+      lappend south $port
+    }
   }
+  set column_west [expr {$strip + $lane_width + $MACRO_HALO}]
+  set column_east [expr {$strip + $lane_width + $column - $MACRO_HALO}]
+  set_io_pin_constraint -pin_names $south -region bottom:$column_west-$column_east
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1
 }
-set column_west [expr {$strip + $lane_width + $MACRO_HALO}]
-set column_east [expr {$strip + $lane_width + $column - $MACRO_HALO}]
-set_io_pin_constraint -pin_names $south -region bottom:$column_west-$column_east
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1
 
 # CHECKS
 check_constraints $results/2_floorplan.check_setup.rpt

@@ -1,0 +1,33 @@
+# 1250 MHZ GRADE OF THE LANE
+# Read last by flow/cpr_lane.tcl when GRADE is 1250. The grade builds the
+# frozen RTL at an 800 ps core clock on the updated kit, in the outline, rows,
+# pins and memory place of the 1.0625 GHz lane, and changes only these
+# settings.
+
+# CONSTRAINTS
+set FUNC_SDC constraints/cpr_lane_1250_func.sdc
+set SHIFT_SDC constraints/cpr_lane_1250_shift.sdc
+
+# FLOORPLAN
+# The outline is an input: the die, rows, tracks, every pin with its layer and
+# place, and the memory's place and orientation are read from the 1.0625 GHz
+# lane's floorplan, which the flow sizes from its own netlist. The grade's
+# cells take what they need inside it, up to 60% routed utilization, a bound
+# kept for routability.
+set FROZEN_FLOORPLAN build/cpr_lane/2_floorplan.def
+set MAX_UTILIZATION 0.60
+
+# REPAIR
+# The grade is built on the updated kit, so it needs no ECO and no margin for
+# one: setup is repaired to 10 ps, which covers the few ps by which the flow's
+# timing reads better than sign-off's.
+set SETUP_MARGIN 10
+
+# SYNTHESIS
+# Synthesis at 800 ps with its own choice of threshold took SLVT for 29.6% of
+# the lane's cells, over the 28% cap before any repair. A leakage price of
+# 0.2 on the leakiest twin of each cell (the estimate's default is 0.04)
+# brought that to 10.2% for 0.3% more area. A late derate of 5% between
+# registers, over the constraints' own, keeps room for what layout loses to
+# the clock tree's variation and the wires.
+set SYNTH_ESTIMATE {leak_price 0.2 derate 0.05}

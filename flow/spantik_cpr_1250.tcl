@@ -1,0 +1,17 @@
+# 1250 MHZ GRADE OF THE TOP
+# Read last by flow/spantik_cpr.tcl when GRADE is 1250, as the lane's grade
+# settings are.
+
+# CONSTRAINTS
+set FUNC_SDC constraints/spantik_cpr_1250_func.sdc
+set SHIFT_SDC constraints/spantik_cpr_1250_shift.sdc
+
+# FLOORPLAN
+# The die, rows, tracks, pins, the lanes' and the tables' places and
+# orientations come from the 1.0625 GHz top's floorplan. The top's cells take
+# what they need in its column and strips, up to 60% routed utilization.
+set FROZEN_FLOORPLAN build/spantik_cpr/2_floorplan.def
+set MAX_UTILIZATION 0.60
+
+# REPAIR
+set SETUP_MARGIN 10
