@@ -39,7 +39,13 @@ foreach module $BLACKBOXES {
 exec gatesyn ref --top $design {*}$options --remove-port scan_out --findings $folder/in/findings.txt \
   -o $folder/in/ref.v {*}$rtl >@ stdout 2>@ stderr
 file copy $netlist $folder/in/net.v
-file copy build/$design/synth_stages $folder/in/stages
+# The hints come from the synthesis that made the netlist: a grade's own, or
+# the frozen level's for an ECO or trial level, which has none of its own.
+set stages build/$level/synth_stages
+if {![file isdirectory $stages]} {
+  set stages build/$design/synth_stages
+}
+file copy $stages $folder/in/stages
 
 # JOB
 # scan_en is held low, as in functional mode. With two clocks the control
