@@ -299,9 +299,9 @@ grade: $(foreach level,$(GRADE_LEVELS),$(level)-route $(level)-views $(level)-eq
 handoff: views eco grade
 
 # SIGN-OFF
-# Both levels and their ECOs from a clean tree, then the sign-off command on
-# each lane ahead of its top, since the top's levels check reads the lane's
-# run, then the project's own checks. Every step runs, and the target fails at
+# Both levels, their ECOs and the 1250 MHz grade from a clean tree, then the
+# sign-off command on each lane ahead of its top, since the top's levels
+# check reads the lane's run, then the project's own checks. Every step runs, and the target fails at
 # the end if any failed. With RECORD=1 the runs write their figures to
 # runs/signoff.csv. With RELEASE=1 they hold the design to the release bars,
 # where the extra clock-gate bench does not count, and compare the figures
@@ -322,7 +322,11 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_eco.toml || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_eco.toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) checks ECO=1 || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_$(GRADE).toml || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_$(GRADE).toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks GRADE=$(GRADE) || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || touch $(SIGNOFF_FAILED)
+	$(MAKE) xcheck SIM_PERIOD_NS=0.8 SIM_DIR=build/sim_$(GRADE) || touch $(SIGNOFF_FAILED)
 	$(MAKE) formal || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed"; exit 1; fi
 

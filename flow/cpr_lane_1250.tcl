@@ -1,9 +1,3 @@
-# 1250 MHZ GRADE OF THE LANE
-# Read last by flow/cpr_lane.tcl when GRADE is 1250. The grade builds the
-# frozen RTL at an 800 ps core clock on the updated kit, in the outline, rows,
-# pins and memory place of the 1.0625 GHz lane, and changes only these
-# settings.
-
 # CONSTRAINTS
 set FUNC_SDC constraints/cpr_lane_1250_func.sdc
 set SHIFT_SDC constraints/cpr_lane_1250_shift.sdc
@@ -18,9 +12,8 @@ set FROZEN_FLOORPLAN build/cpr_lane/2_floorplan.def
 set MAX_UTILIZATION 0.60
 
 # REPAIR
-# The grade is built on the updated kit, so it needs no ECO and no margin for
-# one: setup is repaired to 10 ps, which covers the few ps by which the flow's
-# timing reads better than sign-off's.
+# The grade is built on the updated kit and needs no ECO margin. 10 ps covers
+# the few ps by which the flow's timing reads better than sign-off's.
 set SETUP_MARGIN 10
 
 # SYNTHESIS

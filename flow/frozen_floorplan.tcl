@@ -1,13 +1,7 @@
-# FROZEN FLOORPLAN
-# A speed grade keeps the outline of the 1.0625 GHz level, whose floorplan
-# the flow sized from that level's own netlist. read_frozen_floorplan takes
-# from that level's floorplan DEF what the grade must keep: the die, rows,
-# tracks, every signal pin with its layer and shapes, and the place and
-# orientation of each macro of the loaded design. Standard cells, taps, the
-# supply pins, nets, the grid, blockages and halos are left behind, since the
-# grade's netlist has other cells and its floorplan script makes the rest as
-# the base's does. The kept part is written to FLOORPLAN_DEF and read as the
-# design's starting floorplan.
+# A grade keeps the base level's die, rows, tracks, signal pins and macro
+# places. Cells, taps, supply pins, nets, grid, blockages and halos of the
+# base DEF are dropped, since the grade has other cells and its floorplan
+# script makes the rest.
 proc read_frozen_floorplan {frozen_def floorplan_def} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,7 +1,3 @@
-# 1250 MHZ GRADE OF THE TOP
-# Read last by flow/spantik_cpr.tcl when GRADE is 1250, as the lane's grade
-# settings are.
-
 # CONSTRAINTS
 set FUNC_SDC constraints/spantik_cpr_1250_func.sdc
 set SHIFT_SDC constraints/spantik_cpr_1250_shift.sdc
@@ -15,3 +11,9 @@ set MAX_UTILIZATION 0.60
 
 # REPAIR
 set SETUP_MARGIN 10
+
+# SYNTHESIS
+# As in the lane. Without them the top met 800 ps by 3.5 ps at the flow's
+# final timing, on a ripple-carry tap accumulator with two hold buffers on
+# its D pin.
+set SYNTH_ESTIMATE {leak_price 0.2 derate 0.05}

@@ -22,18 +22,12 @@ foreach lib [set [string toupper $corner]_MACRO_LIBS] {
 # The shift-mode constraints hold no case analysis, so the scan_en arcs stay
 # in the view. The input drivers are left out, because the timing model
 # would count the driving cell into every arc.
-set sdc [open $SHIFT_SDC]
-set lines [split [read $sdc] \n]
-close $sdc
-set view_sdc [open $results/views/${design}_views.sdc w]
-foreach line $lines {
-  if {![string match set_driving_cell* $line]} {
-    puts $view_sdc $line
-  }
-}
-close $view_sdc
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $results/views/${design}_views.sdc
+read_sdc $SHIFT_SDC
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 read_spef $results/6_final_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/views/${design}_$corner.lib

@@ -1,4 +1,4 @@
-include = ["signoff/cpr_lane.limits.toml", "signoff/cpr_lane_common.toml"]
+include = ["signoff/cpr_lane.limits.toml", "signoff/cpr_lane_common.toml", "signoff/cpr_lane_modes.toml"]
 
 [files]
 synth = "build/cpr_lane/synth.v"

@@ -1,14 +1,3 @@
-design = "designs/cpr_lane.json"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cpr_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cpr_lane_shift.sdc"]
-
 # SCAN BUDGETS
 # In shift mode the scan ports take 2 ns of the 10 ns cycle; in functional
 # mode they take the data ports' budgets below.

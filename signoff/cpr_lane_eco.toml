@@ -1,4 +1,4 @@
-include = ["signoff/cpr_lane.limits.toml", "signoff/cpr_lane_common.toml", "signoff/kit_update.toml"]
+include = ["signoff/cpr_lane.limits.toml", "signoff/cpr_lane_common.toml", "signoff/cpr_lane_modes.toml", "signoff/kit_update.toml"]
 
 # The ECO changes no function, so the frozen synthesis netlist stands.
 [files]

@@ -1,16 +1,5 @@
-design = "designs/spantik_cpr.json"
-
 # axi_clk is clk divided by two outside the block, with rising edges aligned at the pins.
 related_clocks = [["clk", "axi_clk"]]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/spantik_cpr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/spantik_cpr_shift.sdc"]
 
 # PORT BUDGETS IN SHIFT MODE
 # Data ports keep their functional budgets while the chains shift.
