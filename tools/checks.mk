@@ -1,13 +1,16 @@
 # OWN CHECKS
 # What sign-off does not measure, on the final databases of both levels. Each
 # check runs every level and mode even after a failure, and fails at the end.
-# With ECO=1 the same checks read the ECO levels' results, and with TRIAL=1
-# the ECO trial's, whose top holds the lane's real ECO.
+# With ECO=1 the same checks read the ECO levels' results, with TRIAL=1 the
+# ECO trial's, whose top holds the lane's real ECO, and with GRADE=1250 those
+# of the 1250 MHz grade, built on the updated kit with its own settings.
+# Only a GRADE given to make selects the grade here, since the Makefile sets
+# its own after reading this file.
 ECO ?=
 TRIAL ?=
-RESULT := $(if $(TRIAL),_trial,$(if $(ECO),_eco))
+RESULT := $(if $(TRIAL),_trial,$(if $(ECO),_eco,$(if $(GRADE),_$(GRADE))))
 LANE_RESULT := $(if $(TRIAL),_eco,$(RESULT))
-KIT_ENV := $(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update))
+KIT_ENV := $(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update,$(if $(GRADE),KIT=update GRADE=$(GRADE))))
 CHECKS_DIR ?= build/checks$(RESULT)
 CHECK_LEVELS ?= cpr_lane spantik_cpr
 CHECK_THREADS := 4
@@ -74,12 +77,15 @@ flat-timing:
 	test $$failed -eq 0
 
 # TARGETS
+# The ECO, trial and grade levels are compared with the final layout of the
+# 1.0625 GHz level, and the top is read with the abstract of its own lane.
 check-targets:
 	@mkdir -p $(CHECKS_DIR)/targets; \
 	failed=0; \
 	for level in $(CHECK_LEVELS); do \
 	  log=$(CHECKS_DIR)/targets/$$level.log; \
-	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
+	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) \
+	    LANE_LEF=build/cpr_lane$(LANE_RESULT)/views/cpr_lane.lef DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
 	done; \
