@@ -3,6 +3,13 @@ set def_file $env(DEF)
 set settings_file flow/$level.tcl
 set platform $env(FLOW_HOME)/platforms/asap7
 
+# A speed grade (GRADE set, as for its flow) is held to its own settings and
+# compared with the base level's floorplan, whose outline, pins and macro
+# places it must keep.
+set grade [expr {[info exists env(GRADE)] ? $env(GRADE) : ""}]
+set lane_lef [expr {$grade eq "" ? "build/cpr_lane/views/cpr_lane.lef" : "build/cpr_lane_$grade/views/cpr_lane.lef"}]
+set base_def [expr {[info exists env(BASE_DEF)] ? $env(BASE_DEF) : "build/$level/2_floorplan.def"}]
+
 set results {}
 
 proc judge {item passed value target} {
@@ -32,7 +39,11 @@ proc shortlist {names} {
 }
 
 # INPUTS
-foreach file [list $def_file $settings_file rtl/spantik_pkg.sv] {
+set inputs [list $def_file $settings_file rtl/spantik_pkg.sv]
+if {$grade ne ""} {
+  lappend inputs $base_def
+}
+foreach file $inputs {
   if {![file readable $file]} {
     unreadable "$file is missing"
   }
@@ -51,6 +62,11 @@ set settings {MIN_ROUTING_LAYER MAX_ROUTING_LAYER}
 if {$level eq "cpr_lane"} {
   lappend settings MEMORY_HALO PIN_BLOCKAGE_DEPTH
 }
+if {$grade ne ""} {
+  lappend settings MAX_UTILIZATION
+} elseif {$level eq "cpr_lane"} {
+  lappend settings CORE_UTILIZATION
+}
 foreach name $settings {
   if {![info exists $name]} {
     unreadable "$settings_file sets no $name"
@@ -65,10 +81,10 @@ foreach macro {fakeregfile_64x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "spantik_cpr"} {
-  if {![file readable build/cpr_lane/views/cpr_lane.lef]} {
-    unreadable "build/cpr_lane/views/cpr_lane.lef is missing"
+  if {![file readable $lane_lef]} {
+    unreadable "$lane_lef is missing"
   }
-  read_lef build/cpr_lane/views/cpr_lane.lef
+  read_lef $lane_lef
 }
 read_def $def_file
 
@@ -110,8 +126,6 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # Standard cells, taps and macros over the core, without fill or decap, as
 # the sign-off counts it.
-# The outline is sized for the routed area, so a placed layout, before the
-# clock tree, hold repair and routing, reads up to 4 points less.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / [area $core]}]
 set routed 0
 foreach net [$block getNets] {
@@ -120,20 +134,36 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$level eq "cpr_lane"} {
+set stage [expr {$routed ? "routed" : "placed"}]
+set lane_area 0.0
+foreach lane $lanes {
+  set lane_area [expr {$lane_area + [area [$lane getBBox]]}]
+}
+set own [expr {100.0 * ($macro_area - $lane_area + $cell_area) / ([area $core] - $lane_area)}]
+
+# A grade keeps the base outline, so its cells take what they need up to the
+# bound in its settings. At the top the bound holds for the top's own cells
+# and tables in the core outside the lanes.
+if {$grade ne ""} {
+  set bound [expr {100.0 * $MAX_UTILIZATION}]
+  if {$level eq "cpr_lane"} {
+    judge utilization [expr {$utilization <= $bound}] [format "%.1f%% %s" $utilization $stage] [format "at most %g%%" $bound]
+  } else {
+    judge utilization [expr {$own <= $bound}] [format "%.1f%% %s outside the lanes" $own $stage] [format "at most %g%%" $bound]
+    puts [format "NOTE  utilization %.1f%% with the lanes as macros" $utilization]
+  }
+} elseif {$level eq "cpr_lane"} {
+  # The outline is sized for the routed area, so a placed layout, before the
+  # clock tree, hold repair and routing, reads up to 4 points less.
+  set target [expr {100.0 * $CORE_UTILIZATION}]
   judge sizing [expr {abs($CORE_UTILIZATION - 0.56) < 1e-6}] $CORE_UTILIZATION "the flow sizes the core at 0.56"
   if {$routed} {
-    judge utilization [expr {abs($utilization - 56.0) <= 1.0}] [format "%.1f%% routed" $utilization] "56 +- 1%"
+    judge utilization [expr {abs($utilization - $target) <= 1.0}] [format "%.1f%% routed" $utilization] [format "%g +- 1%%" $target]
   } else {
-    judge utilization [expr {$utilization >= 52.0 && $utilization <= 57.0}] [format "%.1f%% placed" $utilization] \
-      "52 to 57% before the tree and routing, 56 +- 1% routed"
+    judge utilization [expr {$utilization >= $target - 4.0 && $utilization <= $target + 1.0}] [format "%.1f%% placed" $utilization] \
+      [format "%g to %g%% before the tree and routing, %g +- 1%% routed" [expr {$target - 4.0}] [expr {$target + 1.0}] $target]
   }
 } else {
-  set lane_area 0.0
-  foreach lane $lanes {
-    set lane_area [expr {$lane_area + [area [$lane getBBox]]}]
-  }
-  set own [expr {100.0 * ($macro_area - $lane_area + $cell_area) / ([area $core] - $lane_area)}]
   puts [format "NOTE  utilization %.1f%% with the lanes as macros, %.1f%% of the core outside them (no target at the top)" $utilization $own]
 }
 
@@ -592,6 +622,78 @@ if {$level eq "spantik_cpr"} {
   judge chains/lanes [expr {[llength $lanes] == $expected(LANES) && [llength $wrong] == 0}] \
     "[expr {[llength $lanes] * $expected(LANE_SCAN_CHAINS) - [llength $wrong] / 2}] of $total[expr {[llength $wrong] ? ", miswired: [shortlist $wrong]" : ""}]" \
     "every lane chain wired straight to its top pins"
+}
+
+# BASE FLOORPLAN
+# A grade's die, rows, signal pins with their layers and shapes, and macro
+# places and orientations must be those of the base floorplan. Net names
+# and a macro's status and halo may differ.
+proc def_section {text name file} {
+  set first [string first "\n$name " $text]
+  set last [string first "\nEND $name\n" $text $first]
+  if {$first < 0 || $last < 0} {
+    unreadable "$file has no $name section"
+  }
+  return [string range $text [string first "\n" $text [expr {$first + 1}]] $last]
+}
+
+proc def_signal_pins {text file} {
+  set pins {}
+  foreach {- name body} [regexp -all -inline {\n\s*- (\S+) ([^;]*);} [def_section $text PINS $file]] {
+    if {![regexp {\+ SPECIAL\M} $body]} {
+      dict set pins $name [regsub -all {\s+} [regsub {\+ NET \S+ } $body {}] { }]
+    }
+  }
+  return $pins
+}
+
+proc def_macros {text masters file} {
+  set pattern "\\n\\s*- (\\S+) ([join $masters |]) \\+ (?:SOURCE \\w+ \\+ )?(?:FIXED|FIRM|PLACED|LOCKED) \\( (-?\\d+) (-?\\d+) \\) (\\w+)"
+  set places {}
+  foreach {- name master x y orient} [regexp -all -inline $pattern [def_section $text COMPONENTS $file]] {
+    dict set places $name "$master $x $y $orient"
+  }
+  return $places
+}
+
+proc differing {found wanted} {
+  lmap name [lsort -unique [concat [dict keys $found] [dict keys $wanted]]] {
+    if {[dict exists $found $name] && [dict exists $wanted $name] && [dict get $found $name] eq [dict get $wanted $name]} {
+      continue
+    }
+    set name
+  }
+}
+
+if {$grade ne ""} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  set file [open $base_def]
+  set base_text [read $file]
+  close $file
+
+  set outline [regexp -all -inline -line {^(?:DIEAREA|ROW) .*$} $text]
+  set base_outline [regexp -all -inline -line {^(?:DIEAREA|ROW) .*$} $base_text]
+  judge base/outline [expr {[llength $base_outline] > 1 && $outline eq $base_outline}] \
+    "[llength $outline] die and row lines, [expr {$outline eq $base_outline ? "as in" : "differing from"}] $base_def" \
+    "the base's die and rows"
+
+  set signal_pins [def_signal_pins $text $def_file]
+  set base_pins [def_signal_pins $base_text $base_def]
+  set moved [differing $signal_pins $base_pins]
+  judge base/pins [expr {[dict size $base_pins] > 0 && [llength $moved] == 0}] \
+    "[dict size $signal_pins] signal pins, [expr {[llength $moved] ? "differing: [shortlist $moved]" : "none differing"}]" \
+    "the base's signal pins with their layers and shapes"
+
+  set masters [lsort -unique [lmap inst [concat $lanes $memories] {[$inst getMaster] getName}]]
+  set places [def_macros $text $masters $def_file]
+  set base_places [def_macros $base_text $masters $base_def]
+  set moved [differing $places $base_places]
+  judge base/macros [expr {[dict size $places] > 0 && [dict size $places] == [llength $lanes] + [llength $memories]
+      && [llength $moved] == 0}] \
+    "[dict size $places] placed, [expr {[llength $moved] ? "differing: [shortlist $moved]" : "none differing"}]" \
+    "the base's macro places and orientations"
 }
 
 # PENDING

@@ -4,6 +4,18 @@ set def_file [expr {[info exists env(DEF)] ? $env(DEF) : "build/$level/6_final.d
 set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/6_final.v"}]
 set settings_file flow/$level.tcl
 
+# A speed grade (GRADE set, as for its flow) takes its own settings, the top
+# of a grade its grade's lane, and its layout is compared with the base level's
+# final layout (FROZEN_DEF).
+set grade [expr {[info exists env(GRADE)] ? $env(GRADE) : ""}]
+if {[info exists env(LANE_LEF)]} {
+  set lane_lef $env(LANE_LEF)
+} elseif {$grade ne ""} {
+  set lane_lef build/cpr_lane_$grade/views/cpr_lane.lef
+} else {
+  set lane_lef build/cpr_lane/views/cpr_lane.lef
+}
+
 set results {}
 
 proc judge {item passed value target} {
@@ -23,8 +35,14 @@ foreach file [list $def_file $netlist $settings_file] {
   }
 }
 source $settings_file
-if {![info exists SLVT_LIMIT_PCT]} {
-  unreadable "$settings_file sets no SLVT_LIMIT_PCT"
+set settings SLVT_LIMIT_PCT
+if {$grade ne ""} {
+  lappend settings MAX_UTILIZATION
+}
+foreach name $settings {
+  if {![info exists $name]} {
+    unreadable "$settings_file sets no $name"
+  }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -35,10 +53,10 @@ foreach macro {fakeregfile_64x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "spantik_cpr"} {
-  if {![file readable build/cpr_lane/views/cpr_lane.lef]} {
-    unreadable "build/cpr_lane/views/cpr_lane.lef is missing"
+  if {![file readable $lane_lef]} {
+    unreadable "$lane_lef is missing"
   }
-  read_lef build/cpr_lane/views/cpr_lane.lef
+  read_lef $lane_lef
 }
 read_def $def_file
 
@@ -100,6 +118,42 @@ set value [format "%.1f%% (%d of %d cells)" $share $slvt $cells]
 judge slvt/limit [expr {$share <= 28.0}] $value "at most 28%"
 judge slvt/reserve [expr {$share <= $SLVT_LIMIT_PCT}] $value "at most $SLVT_LIMIT_PCT%, the flow's own limit"
 
+# UTILIZATION OF A GRADE
+# Standard cells, taps and macros over the core, without fill or decap, as
+# the sign-off counts it. A grade keeps the base outline, so its cells take
+# what they need up to the bound in its settings. At the top the bound holds
+# for the top's own cells and tables in the core outside the lanes.
+proc area {box} {
+  global block
+  set units [$block getDbUnitsPerMicron]
+  return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $units / $units}]
+}
+
+if {$grade ne ""} {
+  set core [$block getCoreArea]
+  set used_area 0.0
+  set lane_area 0.0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
+    set used_area [expr {$used_area + [area [$inst getBBox]]}]
+    if {$name eq "cpr_lane"} {
+      set lane_area [expr {$lane_area + [area [$inst getBBox]]}]
+    }
+  }
+  set bound [expr {100.0 * $MAX_UTILIZATION}]
+  set utilization [expr {100.0 * $used_area / [area $core]}]
+  if {$level eq "cpr_lane"} {
+    judge utilization [expr {$utilization <= $bound}] [format "%.1f%% of the core" $utilization] [format "at most %g%%" $bound]
+  } else {
+    set own [expr {100.0 * ($used_area - $lane_area) / ([area $core] - $lane_area)}]
+    judge utilization [expr {$own <= $bound}] [format "%.1f%% of the core outside the lanes" $own] [format "at most %g%%" $bound]
+    lappend results [list utilization/die figure [format "%.1f%% of the core with the lanes as macros" $utilization] "no bound"]
+  }
+}
+
 # CELLS BANNED BY THE KIT UPDATE
 # Inverting AND-OR and OR-AND cells with five or more inputs, and inverters
 # and buffers below x1, in every Vt of the kit. Under the updated kit (KIT set
@@ -146,10 +200,12 @@ if {[info exists env(KIT)] && $env(KIT) eq "update"} {
   lappend results [list banned figure $banned_value "[llength $kinds] banned cells a Vt: [join $kinds { }]"]
 }
 
-# OUTLINE, PINS AND MEMORIES AFTER THE ECO
-# Under the updated kit the layout is compared with the frozen level's DEF
-# (FROZEN_DEF): the die and rows, every pin with its shapes, and the place and
-# orientation of every macro must be unchanged.
+# OUTLINE, PINS AND MACROS
+# Under the updated kit, after the ECO or in a grade, the layout is compared
+# with the frozen level's DEF (FROZEN_DEF): the die and rows, every pin with
+# its shapes, and the place and orientation of every macro must be unchanged.
+# Net names may differ. A grade builds its own power grid, so only its signal
+# pins are compared.
 proc def_section {text name} {
   set first [string first "\n$name " $text]
   set last [string first "\nEND $name\n" $text $first]
@@ -163,18 +219,35 @@ proc def_outline {text} {
   return [regexp -all -inline -line {^(?:DIEAREA|ROW) .*$} $text]
 }
 
-proc def_macros {text masters} {
-  set places {}
-  foreach {- name master status x y orient} [regexp -all -inline \
-      {\n\s*- (\S+) (\S+) \+ (FIXED|PLACED|LOCKED) \( (-?\d+) (-?\d+) \) (\w+)} [def_section $text COMPONENTS]] {
-    if {$master in $masters} {
-      dict set places $name "$master $x $y $orient"
+proc def_pins {text with_supply} {
+  set pins {}
+  foreach {- name body} [regexp -all -inline {\n\s*- (\S+) ([^;]*);} [def_section $text PINS]] {
+    if {$with_supply || ![regexp {\+ SPECIAL\M} $body]} {
+      dict set pins $name [regsub -all {\s+} [regsub {\+ NET \S+ } $body {}] { }]
     }
+  }
+  return $pins
+}
+
+proc def_macros {text masters} {
+  set pattern "\\n\\s*- (\\S+) ([join $masters |]) \\+ (?:SOURCE \\w+ \\+ )?(?:FIXED|FIRM|PLACED|LOCKED) \\( (-?\\d+) (-?\\d+) \\) (\\w+)"
+  set places {}
+  foreach {- name master x y orient} [regexp -all -inline $pattern [def_section $text COMPONENTS]] {
+    dict set places $name "$master $x $y $orient"
   }
   return $places
 }
 
-if {[info exists env(KIT)] && $env(KIT) eq "update"} {
+proc differing {found wanted} {
+  lmap name [lsort -unique [concat [dict keys $found] [dict keys $wanted]]] {
+    if {[dict exists $found $name] && [dict exists $wanted $name] && [dict get $found $name] eq [dict get $wanted $name]} {
+      continue
+    }
+    set name
+  }
+}
+
+if {$grade ne "" || ([info exists env(KIT)] && $env(KIT) eq "update")} {
   if {![info exists env(FROZEN_DEF)] || ![file readable $env(FROZEN_DEF)]} {
     unreadable "FROZEN_DEF names no readable frozen layout"
   }
@@ -186,36 +259,81 @@ if {[info exists env(KIT)] && $env(KIT) eq "update"} {
   close $file
   set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
   set macro_masters [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]]
+  set compared [expr {$grade eq "" ? "eco" : "base"}]
 
   set final_outline [def_outline $final_text]
   set frozen_outline [def_outline $frozen_text]
-  judge eco/outline [expr {[llength $final_outline] > 1 && $final_outline eq $frozen_outline}] \
+  judge $compared/outline [expr {[llength $final_outline] > 1 && $final_outline eq $frozen_outline}] \
     "[llength $final_outline] die and row lines, [expr {$final_outline eq $frozen_outline ? "as" : "differing from"}] $env(FROZEN_DEF)" \
     "die and rows unchanged"
 
-  set final_pins [split [string trim [def_section $final_text PINS]] \n]
-  set frozen_pins [split [string trim [def_section $frozen_text PINS]] \n]
-  set differing 0
-  foreach line $final_pins other $frozen_pins {
-    if {$line ne $other} {
-      incr differing
-    }
-  }
-  judge eco/pins [expr {[llength $final_pins] > 0 && $differing == 0}] \
-    "[regexp -all {\n\s*- } "\n[join $final_pins \n]"] pins, $differing of [llength $final_pins] lines differing" \
+  set final_pins [def_pins $final_text [expr {$grade eq ""}]]
+  set frozen_pins [def_pins $frozen_text [expr {$grade eq ""}]]
+  set moved [differing $final_pins $frozen_pins]
+  judge $compared/pins [expr {[dict size $frozen_pins] > 0 && [llength $moved] == 0}] \
+    "[dict size $final_pins] [expr {$grade eq "" ? "pins" : "signal pins"}], [expr {[llength $moved] ? "changed: [join [lrange $moved 0 3] {, }]" : "none changed"}]" \
     "pins and their shapes unchanged"
 
   set final_macros [def_macros $final_text $macro_masters]
   set frozen_macros [def_macros $frozen_text $macro_masters]
-  set moved [lmap name [lsort -unique [concat [dict keys $final_macros] [dict keys $frozen_macros]]] {
-    if {[dict exists $final_macros $name] && [dict exists $frozen_macros $name]
-        && [dict get $final_macros $name] eq [dict get $frozen_macros $name]} continue
-    set name
-  }]
-  judge eco/macros [expr {[dict size $final_macros] > 0 && [dict size $final_macros] == [llength $macros]
+  set moved [differing $final_macros $frozen_macros]
+  judge $compared/macros [expr {[dict size $final_macros] > 0 && [dict size $final_macros] == [llength $macros]
       && [llength $moved] == 0}] \
     "macros: [dict size $final_macros] ([join $macro_masters {, }])[expr {[llength $moved] ? ", changed: [join [lrange $moved 0 3] {, }]" : ", none changed"}]" \
     "memories and partitions in place"
+}
+
+# CELL AREA OF A GRADE
+# Standard-cell area of the grade's synthesized, placed and routed netlists
+# against the same stages of the base level, from the folders of DEF and
+# FROZEN_DEF.
+proc cell_area {file} {
+  global block
+  if {![file readable $file]} {
+    unreadable "$file is missing"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {[file extension $file] eq ".def"} {
+    set instances [regexp -all -inline -line {^\s*- \S+ (\S+)} [def_section $text COMPONENTS]]
+  } else {
+    set instances [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s} $text]
+  }
+  set counts {}
+  foreach {- name} $instances {
+    dict incr counts $name
+  }
+  set units [$block getDbUnitsPerMicron]
+  set total 0.0
+  dict for {name count} $counts {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      unreadable "$file holds $name, which no library has"
+    }
+    if {[is_logic $master]} {
+      set total [expr {$total + $count * double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+  }
+  if {$total <= 0} {
+    unreadable "$file holds no standard cell"
+  }
+  return $total
+}
+
+if {$grade ne ""} {
+  set folder [file dirname $def_file]
+  set base_folder [file dirname $env(FROZEN_DEF)]
+  foreach {stage grade_file base_file} [list \
+      synthesized $folder/synth.v $base_folder/synth.v \
+      placed $folder/3_place.def $base_folder/3_place.def \
+      routed $def_file $env(FROZEN_DEF)] {
+    set grade_area [cell_area $grade_file]
+    set base_area [cell_area $base_file]
+    lappend results [list area/$stage figure \
+      [format "%.1f um2, %+.1f%% on %.1f um2 of the base" $grade_area [expr {100.0 * ($grade_area / $base_area - 1.0)}] $base_area] \
+      "standard cells of $grade_file and $base_file"]
+  }
 }
 
 # UPDATE LOOP LATENCY

@@ -70,6 +70,31 @@ step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock,design --
 step lane-trial-lock signoff run signoff/cpr_lane_trial.toml --only lock,design --out "$out/lane-trial-lock"
 step top-trial-lock signoff run signoff/spantik_cpr_trial.toml --only lock,design --out "$out/top-trial-lock"
 
+# 1250 MHZ GRADE
+# The grade's configurations are read with their design check. Both levels
+# are placed in the floorplans of the 1.0625 GHz levels, held to the
+# floorplan targets and compared with those floorplans, and their constraints
+# are held to the grade's limits. The grade's top is placed with the grade's
+# lane, so that lane is routed first.
+step lane-1250-lock signoff run signoff/cpr_lane_1250.toml --only lock,design --out "$out/lane-1250-lock"
+step top-1250-lock signoff run signoff/spantik_cpr_1250.toml --only lock,design --out "$out/top-1250-lock"
+if step lane-1250-flow make cpr_lane_1250-place; then
+    step lane-1250-early signoff run signoff/cpr_lane_1250.toml -j "$jobs" --early build/cpr_lane_1250/3_place.def --out "$out/lane-1250-early"
+    step lane-1250-floorplan env LEVEL=cpr_lane KIT=update GRADE=1250 DEF=build/cpr_lane_1250/3_place.def BASE_DEF=build/cpr_lane/2_floorplan.def \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+else
+    skip lane-1250-early lane-1250-flow
+    skip lane-1250-floorplan lane-1250-flow
+fi
+if step top-1250-flow make spantik_cpr_1250-place; then
+    step top-1250-early signoff run signoff/spantik_cpr_1250.toml -j "$jobs" --early build/spantik_cpr_1250/3_place.def --out "$out/top-1250-early"
+    step top-1250-floorplan env LEVEL=spantik_cpr KIT=update GRADE=1250 DEF=build/spantik_cpr_1250/3_place.def BASE_DEF=build/spantik_cpr/2_floorplan.def \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+else
+    skip top-1250-early top-1250-flow
+    skip top-1250-floorplan top-1250-flow
+fi
+
 if ((${#failed[@]})); then
     echo "ci: failed: ${failed[*]}"
     exit 1
