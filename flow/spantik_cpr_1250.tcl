@@ -17,3 +17,12 @@ set SETUP_MARGIN 10
 # final timing, on a ripple-carry tap accumulator with two hold buffers on
 # its D pin.
 set SYNTH_ESTIMATE {leak_price 0.2 derate 0.05}
+
+# CLOCK TREE
+# SLVT buffers. With the LVT tree the top's registers sat about 270 ps
+# behind the root, and the 5% OCV on either side of the uncommon part of the
+# tree took about 25 ps from every path between them and brought hold
+# buffers onto setup-critical ends. SLVT cuts the top's insertion by about
+# 35 ps and the lane's by 20 ps.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
