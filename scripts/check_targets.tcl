@@ -338,7 +338,14 @@ if {$grade ne ""} {
 
 # UPDATE LOOP LATENCY
 # The figure that the testbench prints and sign-off records in its report of
-# this level. The latest report that holds it counts.
+# this level. The latest report that holds it counts. A grade's level counts
+# only its own runs, and the other levels the runs of their design's name and
+# its ECO and trial.
+if {[info exists env(GRADE)]} {
+  set report_name "${level}_$env(GRADE)"
+} else {
+  set report_name "$level\(_eco|_trial\)?"
+}
 set reports [lsort -unique [glob -nocomplain build/signoff*/report.json build/signoff*/*/report.json]]
 set latency ""
 set source ""
@@ -346,7 +353,8 @@ foreach report [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtim
   set file [open $report]
   set text [read $file]
   close $file
-  if {![regexp "\"name\": \"$level\[^\"\]*\"" $text]} {
+  if {![regexp {^\{\s*"version": "[^"]*",\s*"name": "([^"]+)"} $text -> name]
+      || ![regexp "^$report_name\$" $name]} {
     continue
   }
   set figures [regexp -all -inline {"bench_(?:max_)?update_loop_cycles": ([0-9.]+)} $text]
