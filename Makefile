@@ -263,14 +263,14 @@ build/handoff/%/done: build/%/6_final.gds build/%/views.done
 # pixels and 16 colours to stay small.
 doc/images/%_placed.png: build/%/3_place.odb flow/picture.tcl
 	@mkdir -p doc/images
-	DESIGN=$* RESULTS=build/$* STAGE=3_place QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
+	DESIGN=$(call level_design,$*) $(call level_env,$*) RESULTS=build/$* STAGE=3_place QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1 \
 	  || { tail -20 build/$*/picture.log; exit 1; }
 	convert build/$*/3_place.png -resize '800x>' -colors 16 png8:$@
 
 doc/images/%_routed.png: build/%/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
-	DESIGN=$* RESULTS=build/$* STAGE=6_final QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
+	DESIGN=$(call level_design,$*) $(call level_env,$*) RESULTS=build/$* STAGE=6_final QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/$* \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > build/$*/picture_routed.log 2>&1 \
 	  || { tail -20 build/$*/picture_routed.log; exit 1; }
 	convert build/$*/6_final.png -resize '800x>' -colors 16 png8:$@
@@ -362,7 +362,8 @@ drc-review:
 	$(foreach level,$(LEVELS),scripts/drc_review.sh signoff/$(level).toml $(DRC_CORES) $(DRC_SEEDS_$(level)) && \
 	  python3 scripts/drc_windows.py --all $(addprefix build/drc_review/$(level)_s,$(DRC_SEEDS_$(level))) &&) true
 
-images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
+  doc/images/spantik_cpr_$(GRADE)_routed.png
 
 # The ECO trial of both levels, with our checks and the sign-off command.
 # The top's trial reads the lane's ECO, so the lane's sign-off runs first.

@@ -13,3 +13,4 @@ name = "cpr_lane"
 lef = "build/cpr_lane_1250/views/cpr_lane.lef"
 gds = "build/cpr_lane_1250/6_final.gds"
 lib = { slow = "build/cpr_lane_1250/views/cpr_lane_slow.lib", typical = "build/cpr_lane_1250/views/cpr_lane_typical.lib", fast = "build/cpr_lane_1250/views/cpr_lane_fast.lib" }
+report = "build/signoff/cpr_lane_1250/report.json"
