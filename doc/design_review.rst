@@ -6,9 +6,11 @@ recovery of one subcarrier, was reviewed against its requirements for three
 kinds of fault: ordinary operation, limits and mode changes, and budgets.
 Each finding gives a concrete failing case. R1 to R12 come
 from the review of the first plan, and R13 to R18 from a second reading of it.
-R19 onwards come from the review of the later changes in the specification:
+R19 to R22 come from the review of the later changes in the specification:
 the longer arctangent pipeline and the 32-cycle port latency, the 36-cycle
 update loop, the reset timing, the stop rule, and the table and tap rules.
+R23 and R24 were found in the documents of the released v1.4 design, and
+R25 and R26 come from the review of the 1250 MHz grade's plan.
 
 A row stays open until its covering test or run exists and passes. A row
 whose fix was a change of document alone is closed. Bench runs are named as
@@ -266,6 +268,78 @@ Findings
        requests that meet.
      - registers
      - closed: registers passes in the sign-off bench check
+   * - R23
+     - minor
+     - The specification's opening said that the block takes four symbols
+       per polarization per cycle, the figure of P = 1. With
+       ``LANE_POSITIONS`` = 2 the equalizer bus carries eight, so an
+       equalizer sized from the opening would drive half the bus. The
+       channel's wire counts in Pins and wires were also those of P = 1.
+     - The opening gives eight symbols per polarization per cycle, and the
+       channel's wire counts are given at P = 2 (228 at the west mouth, 264
+       across the column). Statements about P in general keep 4P.
+     - workload (``symbols_per_cycle``), which measured 8 in the release run
+       (runs record 29). The top's limits now hold a goal of 8, and the run
+       of its goals check is recorded in the runs table.
+     - closed: a change of document alone
+   * - R24
+     - minor
+     - The specification took the eight memories at 20 mW together. Sign-off
+       adds the stated 3 mW and 2 mW to the power of each memory's own view,
+       so in the release sign-off a register file counts with 8.85 mW and a
+       table with about 5.0 mW, about 55 of the top's 80.9 mW (runs records
+       20 and 29). An integrator who subtracts 20 mW from 80.9 mW takes
+       about 61 mW for the logic, where it draws about 26 mW.
+     - Power and IR drop says what sign-off adds, and that the power and the
+       IR drops are therefore conservative. The integration notes say the
+       same, and the README's power figure says what it holds. For the
+       1250 MHz grade the added figures scale to 3.53 mW and 2.35 mW and
+       are added the same way.
+     - sign-off's power report of each level, which lists every memory's
+       power (release run, runs record 29). For the grade, the power and ir
+       checks of its sign-off, 96.06 mW and 2.13% at the top with each lane
+       at its own run's 14.94 mW (runs record 31).
+     - closed
+   * - R25
+     - serious
+     - The outline recomputed from the grade's netlist. The floorplan scripts
+       size the outline from the synthesized netlist, and one site column of
+       the partition is only about 0.1% of its cell area. Any change in the
+       grade's netlist (800 ps, updated kit) would move the die, and with it
+       the column, the east partitions, the tables, the pins and the fixed
+       bump feed points, so the grade would no longer replace the released
+       block.
+     - For the grade the outline is an input. Its floorplan takes the die,
+       the rows, every pin with its layer and location, and each
+       partition's and table's place and orientation from the 1.0625 GHz
+       level's floorplan, when the grade's settings set
+       ``FROZEN_FLOORPLAN``. The sizing from area is kept for the 1.0625 GHz
+       design alone (Sizes and margins, 1250 MHz grade).
+     - the floorplan check's comparison of the grade's floorplan with the
+       1.0625 GHz floorplan, and the target check's comparison of the
+       outline, pins and macro places with the 1.0625 GHz layout, both run
+       by ``make checks GRADE=1250`` and in CI. The ``die_area_um2`` goals
+       of the grade's limits hold the outline in its sign-off.
+     - closed: both checks and both goals pass on the grade (runs records
+       30 and 31)
+   * - R26
+     - moderate
+     - Utilization inside a fixed outline. The 56% sizing rule cannot hold
+       when the outline is fixed and the cells grow for the faster clock.
+       The floorplan check holds a partition to 52 to 57% placed and
+       56 +- 1% routed, so a grade lane whose routed cells grow by 2% over
+       the 2,290.6 um² of v1.4 (runs record 29) reads over 57% and fails.
+     - A bound of 60% routed utilization in each partition, kept for
+       routability, with its reason in the specification (Sizes and
+       margins, 1250 MHz grade). The floorplan check takes the bound from
+       each level's settings (``MAX_UTILIZATION``), and the floorplan stage
+       stops when its placed estimate is over it. Synthesized, placed and
+       routed cell area of each level are recorded against v1.4.
+     - the floorplan check and the target check on the grade, run by
+       ``make checks GRADE=1250`` and in CI, and the runs record of the
+       grade's areas
+     - closed: the lane routes at 58.9% and the top's own cells at 43.5%
+       of the core outside the lanes (runs record 31)
 
 Checked without a fault
 -----------------------
@@ -300,6 +374,23 @@ consistent.
 - With ``rst_n`` low for 16 cycles, the last transfer is accepted at edge
   A + 5 at the latest, the core enters reset by edge A + 16 and leaves it at
   edge A + 20 or A + 21, so it is in reset for at least four edges.
+
+The review of the 1250 MHz grade's plan also recomputed the following.
+
+- The port budgets keep their absolute values, so the block's own shares at
+  800 ps are 375 ps behind the ``eq_`` pins, 425 ps before the ``fec_`` pins
+  and 660 ps on each side of the ``s_axi_`` pins, each for a port register
+  beside its pin.
+- The longest net between the top and a partition needs about 250 ps of the
+  500 ps outside the partition, which the grade keeps, and leaves 300 ps
+  inside the partition for a port register and its pin.
+- The RTL is the frozen one, so the update loop still closes in 36 cycles
+  against the limit of 40, and the reset edges and lengths, counted in
+  cycles, are unchanged.
+- The top's static drop is tight. Scaling the 1.81% of v1.4 (runs record 20)
+  by the clock ratio gives about 2.13% of the 2.25% share, so the grade's
+  power and drop are measured on its first routed layouts. The grade's top
+  drops 2.13% (runs record 31).
 
 Planted faults
 --------------

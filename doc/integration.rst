@@ -5,10 +5,13 @@ Spantik-CPR is the polarization demultiplexer and carrier phase recovery of
 one 4.25 GBd DP-QPSK subcarrier. The DSP carries 16 copies of it. Each copy is
 one hard block in ASAP7, built from four identical partitions (``cpr_lane``)
 and a top (``spantik_cpr``), and runs at 1.0625 GHz. The outline is
-209.4 x 140.7 um at the first routed pass (runs record 10). It is fixed at
-RTL freeze and stays the
-same through the kit update ECO, as do the pins and the memory positions. The
-block has no I/O cells, and its pins are metal shapes at its edges.
+212.92 x 142.83 um, fixed at RTL freeze (runs record 13). It stays the same
+through the kit update ECO and in the 1250 MHz grade, as do the pins and the
+memory positions. The block has no I/O cells, and its pins are metal shapes
+at its edges.
+
+The figures below are those of the 1.0625 GHz design. The 1250 MHz grade
+differs only in its clocks, power and views (1250 MHz grade).
 
 Ports and clocks
 ----------------
@@ -101,9 +104,14 @@ inside a partition and 2.25% from the bumps to the partition pins and the
 top's cells. The drop above the bumps, in the package and the chip, is not
 part of this budget.
 
-The memory power is assumed rather than characterized. Each 64x64 register
-file is taken at 3 mW and each 256x32 table at 2 mW, all active every cycle.
-The rest of the power is taken from the testbench's sustained workload.
+The memory power is assumed rather than characterized. Sign-off adds 3 mW
+for each 64x64 register file and 2 mW for each 256x32 table, all active
+every cycle, to the power that each memory's own view gives for the
+testbench's sustained workload. The rest of the power comes from that
+workload. In the release sign-off the eight memories take about 55 mW of the
+block's 80.9 mW (runs records 20 and 29), so the block's power and IR drop
+figures are conservative. A chip budget should not take 20 mW for the
+memories and the remainder for the logic.
 
 Scan
 ----
@@ -115,11 +123,46 @@ holds more than 500 flops or mixes clock domains. Shift runs at 100 MHz, and
 ``scan_en`` must be low in functional mode. The memories are not on the chains
 and are deselected while ``scan_en`` is high.
 
+1250 MHz grade
+--------------
+
+The 1250 MHz grade is the same block for a core clock of 1.25 GHz, built on
+the updated kit. It has the same RTL, ports, pins, outline, partition and
+memory places, scan ports and registers, and the same latencies and reset
+lengths counted in cycles. It drops into the chip in place of the 1.0625 GHz
+block, and the integrator changes the following:
+
+- The views. ``make handoff`` writes the grade's views to
+  ``build/handoff/cpr_lane_1250`` and ``build/handoff/spantik_cpr_1250``,
+  with the same set of views as below (GDS, LEF, Liberty per corner,
+  netlist, SPEF per corner, SDC per mode and pin order). The files carry the
+  design's own names (``cpr_lane`` and ``spantik_cpr``), so they replace the
+  1.0625 GHz views one for one. Because the names are the same, a chip holds
+  one grade or the other, never both.
+- The clock constraints. ``clk`` runs at 800 ps and ``axi_clk`` at 1600 ps,
+  still ``clk`` divided by two with rising edges aligned at the pins and
+  timed as one family, so a path between them has 800 ps. Shift mode stays
+  at 10 ns. Reset lengths in cycles are unchanged, so in time they are
+  shorter (16 ``clk`` cycles are 12.8 ns).
+- The port budgets keep their values in picoseconds (425 ps in on ``eq_*``,
+  375 ps out on ``fec_*``, 940 ps each way on ``s_axi_*``), so the chip's
+  side of each path is unchanged and the block's side is shorter.
+- The power rises with the clock. The added memory figures scale to
+  3.53 mW for each register file and 2.35 mW for each table, on top of the
+  views' own power, so the grade's figures are conservative in the same way.
+- The IR budget keeps its shares, 0.75% inside a partition and 2.25% from
+  the bumps to the partition pins and the top's cells, at the grade's
+  higher power. The bump plan is unchanged.
+
+The grade's measured power, drop and timing are recorded in the runs
+records and in the project README's table of targets and results.
+
 Hand-off views
 --------------
 
 We hand over the same set of views for the partition and the top, once for
-the frozen database and once for the ECO database under the updated kit.
+the frozen database, once for the ECO database under the updated kit, and
+once for the 1250 MHz grade, which is also built on the updated kit.
 
 ============== =================================================
 view           contents
@@ -133,10 +176,10 @@ SDC            constraints for ``func`` and ``shift``
 pin order      the pin order that the layout was built with
 ============== =================================================
 
-The ECO views must be timed and extracted with the updated kit, because the
-block was signed off with it. ``make handoff`` writes the frozen views of each
-level to ``build/handoff/LEVEL`` and the ECO views to
-``build/handoff/LEVEL_eco``, with the design's name in every file name.
+The ECO views and the grade's must be timed and extracted with the updated
+kit, because both are signed off with it. ``make handoff`` writes the frozen views of each level to ``build/handoff/LEVEL``, the ECO
+views to ``build/handoff/LEVEL_eco`` and the grade's to
+``build/handoff/LEVEL_1250``, with the design's name in every file name.
 
 Neither memory (``fakeregfile_64x64`` and ``fakeram7_256x32``) has a layout.
 The GDS holds empty cells in their place, and DRC and LVS take them as black

@@ -11,7 +11,7 @@ Top ports
 =================== ===== ======== ======== =====================================
 port                dir   width    clock    notes
 =================== ===== ======== ======== =====================================
-clk                 in    1                 941 ps
+clk                 in    1                 941 ps, 800 ps in the 1250 MHz grade
 axi_clk             in    1                 clk divided by two, rising edges aligned
 rst_n               in    1                 asynchronous, active low
 axi_rst_n           in    1                 asynchronous, active low

@@ -2,7 +2,7 @@ Spantik-CPR specification
 =========================
 
 Spantik-CPR is the polarization demultiplexer and carrier phase recovery for
-one 4.25 GBd DP-QPSK subcarrier of a coherent DSP. It takes four symbols per
+one 4.25 GBd DP-QPSK subcarrier of a coherent DSP. It takes eight symbols per
 polarization per cycle from the equalizer, separates the polarizations with a
 2x2 complex matrix that adapts by decision-directed LMS, estimates the carrier
 phase of each polarization by the fourth-power method, derotates, decides and
@@ -12,9 +12,14 @@ symbol to the soft-decision FEC.
 The block is built as four identical hardened partitions (``cpr_lane``,
 instances ``u_lane0`` to ``u_lane3``) and a top (``spantik_cpr``). It runs at
 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C in ASAP7. The sizing parameter
-``LANE_POSITIONS`` (P) is the number of symbol positions per partition. It is 2 in this design (see Sizes and margins), and every unit is written for
-P of 1 or 2. Throughput is 4P
-symbols per polarization per cycle.
+``LANE_POSITIONS`` (P) is the number of symbol positions per partition. It is
+2 in this design (see Sizes and margins), and every unit is written for P of
+1 or 2. Throughput is 4P symbols per polarization per cycle, which is 8 at
+P = 2.
+
+A 1250 MHz grade of the same RTL, with the same pins and outline, runs the
+core clock at 800 ps and is built on the updated kit (Clocks, Sizes and
+margins).
 
 The ports and registers are in the interface specification. This document
 gives the function, the pipeline, clocks and resets, scan, floorplan and power.
@@ -295,6 +300,28 @@ edges aligned at the block pins. Both are timed together as one clock family,
 so a path between them is a synchronous path with a 941 ps relation. Edges of
 clk are numbered so that axi_clk rises at the even ones.
 
+Clocks of the 1250 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1250 MHz grade runs the same clocks faster. Its core clock is 800 ps at
+SS, 0.63 V, 100 C, and setup and hold are met at the slow and the fast
+corner.
+
+========= ======= ======== ============================================
+clock     port    period   relation
+========= ======= ======== ============================================
+clk       clk     800 ps   core clock
+axi_clk   axi_clk 1600 ps  clk divided by two, synchronous, edge-aligned
+========= ======= ======== ============================================
+
+Both clocks are timed together as in the 1.0625 GHz design, so a path
+between them has an 800 ps relation. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps, with 5% OCV and extracted parasitics, in both modes.
+In ``func`` the clocks run at 800 ps and 1600 ps, and ``shift`` keeps both
+at 10 ns. The first stage of each reset synchronizer is bounded to one clk
+cycle, 800 ps. Reset lengths, latencies and the edges named in Resets are
+counted in cycles and do not change.
+
 Resets
 ------
 
@@ -454,7 +481,9 @@ cells and tables fill its column to the same 56%. The top's utilization as
 sign-off counts it includes the four partitions as macros, so it is much
 higher and is not held to 56% (see Sizes and margins). The outline is fixed at
 RTL freeze from the routed area of the first full pass and does not change
-after that, in the ECO either.
+after that, in the ECO either. The 1250 MHz grade keeps this outline and every
+place in it, and departs from the 56% with a bound of 60% (Sizes and margins,
+1250 MHz grade).
 
 Power and IR drop
 -----------------
@@ -487,10 +516,21 @@ top       2.25%   15.8 mV
 block     3%      21 mV
 ========= ======= ====================
 
-Each 64x64 register file is taken at 3 mW and each 256x32 SRAM at 2 mW, all
-active every cycle. The memories are thus taken at 20 mW together (about 29 mA
-at 0.70 V).
-The rest of the current comes from the sustained workload.
+We take 3 mW for each 64x64 register file and 2 mW for each 256x32 SRAM, all
+active every cycle. Sign-off adds these figures to the power that each
+memory's own Liberty view gives for the activity of the sustained workload,
+so they are not the memories' whole power. In the release sign-off of v1.4
+a register file counts with 8.85 mW and a table with about 5.0 mW, and the
+eight memories take about 55 mW of the top's 80.9 mW, the partitions
+included (runs records 20 and 29). The rest of the current comes from the
+sustained workload. Because the memories are counted once by their views and
+once more by the added figures, the power figures and the IR drops derived
+from them are conservative.
+
+In the 1250 MHz grade the added figures scale with the clock to 3.53 mW for
+each 64x64 register file and 2.35 mW for each 256x32 SRAM. Sign-off again
+adds them to the views' own power, which also rises with the clock, so the
+grade's power and drop figures are conservative in the same way.
 
 Each partition is analysed alone and fed at its own M6 supply pins. At the
 top each partition is loaded with its own power from the sustained workload,
@@ -540,7 +580,7 @@ top's scan netlist area times its growth (1.254) and its four tables over
 column and two strips, and its height is two partitions and the channel. The
 partition aspect (width over height, 1.03) is the one that then gives a die
 of 1.5:1. The strips and the channel keep their widths, and the outline does
-not change after the freeze, in the ECO either.
+not change after the freeze, in the ECO or in the 1250 MHz grade either.
 
 The four tables are 42 um tall each and do not fit in one stack in the
 143 um column (168 um). They stand in two columns of two, with one table of
@@ -575,9 +615,11 @@ either bus needs even at P = 1, so these pins go on the strips. Each strip
 also gives room on M6 (1,156 pins), which P = 2 does not need.
 
 The channel has 208 tracks on M4 and 156 on M6. It carries the symbols of all
-four partitions at its west mouth (116 wires at P = 1). Where it crosses the
-column it carries the symbols of ``u_lane2`` and ``u_lane3``, the FEC data of
-``u_lane0`` and ``u_lane1`` and the quadrant link, 136 wires in all.
+four partitions at its west mouth, 228 wires at P = 2 (116 at P = 1). Where
+it crosses the column it carries the symbols of ``u_lane2`` and ``u_lane3``,
+the FEC data of ``u_lane0`` and ``u_lane1`` and the quadrant link, 264 wires
+at P = 2 (136 at P = 1). Both counts at P = 2 are more than the 208 tracks of
+M4, so the buses need M6 there as well.
 
 The longest net between the top and a partition runs from a port register at
 a corner of a strip to the far end of a partition on the other side of the
@@ -674,6 +716,89 @@ top's trial holds the lane's real ECO.
   7.7%, since only the inverters of the SLVT replacements are new SLVT
   cells, so the reserve stays at 0%.
 
+1250 MHz grade
+~~~~~~~~~~~~~~
+
+The 1250 MHz grade replaces the 1.0625 GHz block in a product with 5 GBd
+subcarriers. It is built from the frozen RTL with P = 2, so the update loop
+of 36 cycles, the port latency of 32 cycles and the throughput of 8 symbols
+per polarization per cycle are unchanged. Its sign-off configurations are
+``cpr_lane_1250`` and ``spantik_cpr_1250``. Every target of the 1.0625 GHz
+design holds for it except the clocks (Clocks of the 1250 MHz grade) and
+the partition utilization.
+
+The outline, the rows, every pin with its layer and place, and the places
+and orientations of the partitions and the memories were fixed at RTL
+freeze. The grade keeps all of them, so that the chip can take it with no
+change around the block. The partition stays 68.26 x 66.42 um and the die
+212.92 x 142.83 um. One site column of the partition is only about 0.1% of
+its cell area. An outline sized from the grade's own netlist would therefore
+move the die, and with it the column, the east partitions, the tables, the pins
+and the bump feed points. Instead, the floorplan reads the die, rows,
+pins and macro places from the 1.0625 GHz level's floorplan when the
+grade's settings name it (``FROZEN_FLOORPLAN``). The sizing from area in
+Outline above serves the 1.0625 GHz design alone.
+
+In a fixed outline the 56% partition utilization cannot hold, since the
+cells grow for the faster clock. The grade departs from it with this rule:
+
+- The grade's cells take what they need inside the fixed outline, up to at
+  most 60% routed utilization in each partition, counted as sign-off counts
+  it. At the top the bound holds the top's own cells and tables outside the
+  partitions. The bound is kept for routability.
+- Each level's settings give the bound (``MAX_UTILIZATION``). The floorplan
+  stops when its estimate of the placed utilization is over it, and the
+  floorplan check takes its bound from the same setting. The 1.0625 GHz
+  design keeps its check of 56%.
+
+The v1.4 lane reads 56.2% (runs record 13), so 60% leaves room for about
+170 um² more in the lane, about 7.5% of its 2,290.6 um² of standard cells
+(runs record 29). The grade's synthesized, placed and routed cell area of
+each level is recorded against v1.4 in the runs records.
+
+The 1.0625 GHz design repairs setup to 30 ps and keeps an SLVT reserve, both
+sized for the kit update (Setup margin for the kit update). The grade is
+built on the updated kit from its first synthesis. Its extraction and timing
+carry the added wire capacitance from the start, and it has no ECO of its
+own, so it needs neither that margin nor the reserve. Its flow repairs setup
+to 10 ps, which covers the difference between the flow's timing and
+sign-off's. No banned cell of the update may appear at any level, and SLVT
+is at most 28% of the cells at each level.
+
+The port budgets keep their absolute values, since the chip around the block
+does not change. The block's own share of each path therefore shrinks with
+the period. The shares below are before the 30 ps setup uncertainty.
+
+=================== ========= ========= ================= =================
+ports               budget    clock     share at 941 ps   share at 800 ps
+=================== ========= ========= ================= =================
+``eq_`` inputs      425 ps    clk       516 ps            375 ps
+``fec_`` outputs    375 ps    clk       566 ps            425 ps
+``s_axi_`` in, out  940 ps    axi_clk   942 ps            660 ps
+partition ports     500 ps    clk       441 ps            300 ps
+=================== ========= ========= ================= =================
+
+Every port is registered next to its pin, so the shares inside the block
+cover only a register and its wire to the pin. The partition ports keep
+their 500 ps outside the partition, of which the longest net between the
+top and a partition needs about 250 ps (Pins and wires). Scan ports keep
+their shift-mode budgets at 10 ns.
+
+Static IR drop stays at 0.75% in the partition and 2.25% at the top, at the
+grade's workload power, with the memories taken as Power and IR drop states.
+The v1.4 top drops 1.81% (runs record 20). Scaled by the clock ratio of
+1.18 this gives about 2.13%, so only about 6% of the grade's power is left
+for repair and sizing before the top reaches its limit. The sign-off's
+power and drop need a routed, extracted layout, which the flow reaches
+minutes after placement, so we measured them on the grade's first routed
+layouts, with the grid left as it is unless the drop did not fit. The top
+drops 2.13% at 96.1 mW, so the grid stays (runs record 31).
+
+The grade keeps the 27 scan chains of the 1.0625 GHz design and their pins,
+and no chain holds more than 500 flops. The grade's figures are recorded in the runs
+records and the runs table, and the project README's table of targets and
+results gives them against these targets.
+
 RTL freeze
 ----------
 
@@ -681,6 +806,7 @@ The RTL is frozen with the first full pass, whose outline the floorplan
 scripts now hold (Sizes and margins, Outline). A later change of the RTL
 needs a reason from a report, a review or a failing test, and the run
 records name it. The kit update is taken by ECO on the frozen databases.
+The 1250 MHz grade is built from the same frozen RTL.
 
 Kit-update ECO
 --------------
@@ -744,3 +870,5 @@ scan_in, scan_out   as data   as data   clk, functional mode
 Inputs are driven by BUFx4_ASAP7_75t_L and outputs drive 10 fF at both
 levels. The top's scan ports take the same shift-mode budgets, and in
 functional mode the budgets of its data ports (425 ps in, 375 ps out).
+The 1250 MHz grade keeps every one of these budgets with clk at 800 ps
+(Sizes and margins, 1250 MHz grade).

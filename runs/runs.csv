@@ -84,3 +84,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 29_final_release,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,1342804
 29_final_release,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,1342804
 29_final_release,spantik_cpr_trial,sign-off,55.1,0,10.0,0,0,3779.6,1342804
+30_grade_first_pass,cpr_lane_1250,synthesis (defaults),1 (estimate),not recorded,not run,not run,not run,2276.0,ffd968c
+30_grade_first_pass,cpr_lane_1250,synthesis (leak_price 0.2 derate 5%),0 (estimate),not recorded,not run,not run,not run,2333.2,ffd968c
+30_grade_first_pass,cpr_lane_1250,routed (derate 3%),29.9,0,9.6,not recorded,not recorded,2498.0,ffd968c
+30_grade_first_pass,cpr_lane_1250,routed,28.8,0,9.3,0,0,2425.6,60e52de
+30_grade_first_pass,cpr_lane_1250,sign-off,35.1,0,9.1,0,0,2425.6,60e52de
+30_grade_first_pass,spantik_cpr_1250,routed (synthesis defaults),3.5,0,5.9,not recorded,not recorded,3861.5,ffd968c
+30_grade_first_pass,spantik_cpr_1250,routed,17.4,0,9.1,0,0,3875.0,60e52de
+31_grade_clock_tree,cpr_lane_1250,routed,27.9,0,9.4,0,0,2414.7,23118c8
+31_grade_clock_tree,spantik_cpr_1250,routed,39.5,0,7.7,0,0,3815.5,23118c8
+31_grade_clock_tree,cpr_lane_1250,sign-off,35.9,0,9.2,0,0,2414.7,23118c8
+31_grade_clock_tree,spantik_cpr_1250,sign-off,47.6,0,7.7,0,0,3815.5,23118c8

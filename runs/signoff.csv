@@ -14,6 +14,21 @@ cpr_lane,setup_slack_ns,0.06071
 cpr_lane,synth_cells,13818
 cpr_lane,timed_endpoints,8429
 cpr_lane,wire_length_um,75346.4
+cpr_lane_1250,bench_port_latency_cycles,32
+cpr_lane_1250,bench_symbols_per_cycle,8
+cpr_lane_1250,bench_update_loop_cycles,35
+cpr_lane_1250,cell_area_um2,2414.65
+cpr_lane_1250,core_area_um2,4533.56
+cpr_lane_1250,die_area_um2,4533.56
+cpr_lane_1250,excepted_endpoints,0
+cpr_lane_1250,exceptions,1
+cpr_lane_1250,hold_slack_ns,0.009178
+cpr_lane_1250,period_ns,0.8
+cpr_lane_1250,power_mw,14.9411
+cpr_lane_1250,setup_slack_ns,0.035888
+cpr_lane_1250,synth_cells,15132
+cpr_lane_1250,timed_endpoints,8429
+cpr_lane_1250,wire_length_um,74809.5
 cpr_lane_eco,bench_port_latency_cycles,32
 cpr_lane_eco,bench_symbols_per_cycle,8
 cpr_lane_eco,bench_update_loop_cycles,35
@@ -62,6 +77,22 @@ spantik_cpr,setup_slack_ns,0.057582
 spantik_cpr,synth_cells,17684
 spantik_cpr,timed_endpoints,24981
 spantik_cpr,wire_length_um,256384
+spantik_cpr_1250,bench_port_latency_cycles,32
+spantik_cpr_1250,bench_symbols_per_cycle,8
+spantik_cpr_1250,bench_update_loop_cycles,35
+spantik_cpr_1250,cell_area_um2,3815.54
+spantik_cpr_1250,core_area_um2,30411.6
+spantik_cpr_1250,die_area_um2,30411.6
+spantik_cpr_1250,excepted_endpoints,8
+spantik_cpr_1250,exceptions,5
+spantik_cpr_1250,hold_slack_ns,0.007692
+spantik_cpr_1250,max_delays_ns,0.8
+spantik_cpr_1250,period_ns,0.8
+spantik_cpr_1250,power_mw,96.0604
+spantik_cpr_1250,setup_slack_ns,0.047635
+spantik_cpr_1250,synth_cells,18741
+spantik_cpr_1250,timed_endpoints,24981
+spantik_cpr_1250,wire_length_um,264843
 spantik_cpr_eco,bench_port_latency_cycles,32
 spantik_cpr_eco,bench_symbols_per_cycle,8
 spantik_cpr_eco,bench_update_loop_cycles,35
