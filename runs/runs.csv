@@ -95,3 +95,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 31_grade_clock_tree,spantik_cpr_1250,routed,39.5,0,7.7,0,0,3815.5,23118c8
 31_grade_clock_tree,cpr_lane_1250,sign-off,35.9,0,9.2,0,0,2414.7,23118c8
 31_grade_clock_tree,spantik_cpr_1250,sign-off,47.6,0,7.7,0,0,3815.5,23118c8
+32_grade_release,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,7cf00d8
+32_grade_release,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,7cf00d8
+32_grade_release,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,7cf00d8
+32_grade_release,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,7cf00d8
+32_grade_release,cpr_lane_1250,sign-off,35.9,0,9.2,0,0,2414.7,7cf00d8
+32_grade_release,spantik_cpr_1250,sign-off,47.6,0,7.7,0,0,3815.5,7cf00d8
