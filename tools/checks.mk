@@ -15,9 +15,9 @@ CHECKS_DIR ?= build/checks$(RESULT)
 CHECK_LEVELS ?= cpr_lane spantik_cpr
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
-CHECK_STEPS ?= scan-shift flat-timing check-targets final-equiv
+CHECK_STEPS ?= scan-shift flat-timing check-targets check-floorplan final-equiv
 
-.PHONY: checks scan-shift flat-timing check-targets final-equiv
+.PHONY: checks scan-shift flat-timing check-targets check-floorplan final-equiv
 
 checks:
 	@failed=; \
@@ -88,6 +88,23 @@ check-targets:
 	    LANE_LEF=build/cpr_lane$(LANE_RESULT)/views/cpr_lane.lef DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# FLOORPLAN ON THE ROUTED LAYOUT
+# The floorplan check of CI, on each level's final DEF: utilization against
+# the level's bound, pin edges, macro places and keep-outs, routing layers in
+# the settings, and the scan chains' count, length and ends. A grade's is
+# also compared with the 1.0625 GHz level's floorplan.
+check-floorplan:
+	@mkdir -p $(CHECKS_DIR)/floorplan; \
+	failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  log=$(CHECKS_DIR)/floorplan/$$level.log; \
+	  LEVEL=$$level $(KIT_ENV) DEF=build/$${level}$(RESULT)/6_final.def BASE_DEF=build/$$level/2_floorplan.def \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	  grep -e '^PASS' -e '^MISS' -e '^FAIL' -e 'ERROR' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_floorplan $$level" $$log; then failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0
 
