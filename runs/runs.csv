@@ -101,3 +101,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 32_grade_release,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,7cf00d8
 32_grade_release,cpr_lane_1250,sign-off,35.9,0,9.2,0,0,2414.7,7cf00d8
 32_grade_release,spantik_cpr_1250,sign-off,47.6,0,7.7,0,0,3815.5,7cf00d8
+33_routed_floorplan_check_and_ci,cpr_lane_1250,floorplan check (routed),not run,not run,not run,not run,not run,2414.7,4160c6a
+33_routed_floorplan_check_and_ci,spantik_cpr_1250,floorplan check (routed),not run,not run,not run,not run,not run,3815.5,4160c6a
+33_routed_floorplan_check_and_ci,all,CI from a fresh clone,not run,not run,not run,not run,not run,not recorded,90208f5
