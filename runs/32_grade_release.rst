@@ -14,8 +14,8 @@ in 77 minutes, with CI from a fresh clone beside it for its first
   SIGNOFF PASS cpr_lane_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS spantik_cpr_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
-  xcheck PASS  build/sim_1250/poppy/xcheck.log
+  xcheck PASS  (941 ps)
+  xcheck PASS  (800 ps)
 
 Every record check passed (17 to 19 items a level), so every main figure of
 the six levels lies within 2% of ``runs/signoff.csv``. The 1.0625 GHz
