@@ -104,3 +104,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 33_routed_floorplan_check_and_ci,cpr_lane_1250,floorplan check (routed),not run,not run,not run,not run,not run,2414.7,4160c6a
 33_routed_floorplan_check_and_ci,spantik_cpr_1250,floorplan check (routed),not run,not run,not run,not run,not run,3815.5,4160c6a
 33_routed_floorplan_check_and_ci,all,CI from a fresh clone,not run,not run,not run,not run,not run,not recorded,90208f5
+34_replaced_machine_release,cpr_lane,sign-off,60.7,0,9.2,0,0,2290.6,b615d14
+34_replaced_machine_release,spantik_cpr,sign-off,57.6,0,6.2,0,0,3736.6,b615d14
+34_replaced_machine_release,cpr_lane_eco,sign-off,58.0,0,9.6,0,0,2290.6,b615d14
+34_replaced_machine_release,spantik_cpr_eco,sign-off,55.1,0,6.1,0,0,3736.6,b615d14
+34_replaced_machine_release,cpr_lane_1250,sign-off,35.9,0,9.2,0,0,2414.7,b615d14
+34_replaced_machine_release,spantik_cpr_1250,sign-off,47.6,0,7.7,0,0,3815.5,b615d14
+34_replaced_machine_release,all,CI from a fresh clone,not run,not run,not run,not run,not run,not recorded,b615d14
