@@ -65,3 +65,27 @@ open items.
 CI from a fresh clone of b615d14 with an empty HOME and four jobs, beside
 the release run, passed in 29.9 minutes (``ci: passed``, exit 0), every
 grade step included.
+
+ECO trial
+---------
+
+``make eco-trial`` then ran at commit 576bd9f, which changed only this
+record, the runs table and the README, on the layouts of this build in
+19.5 minutes.
+Our checks passed on both trial levels (scan shift, flat timing in both
+modes at both corners, the target check with 8 items and the floorplan
+check with 14 and 21), and both sign-off runs gave SIGNOFF PASS with their
+record checks passing (18 and 19 items)::
+
+  SIGNOFF PASS cpr_lane_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS spantik_cpr_trial: 31 passed; not applicable: antenna, rebuilt, faults
+
+All 33 recorded figures of the two trials are equal: setup +40.5 and
++55.1 ps, hold +12.6 and +10.0 ps, 2.59% of cells changed at each level,
+as in records 27 and 28. The SHA-256 sums of the trial DEFs::
+
+  279bf80f0a86f6b90026f45d60bd476deb4a46677ddb0ee0c40ae33c15a87bde  cpr_lane_trial
+  9672e7add6d3e6f66e8607ee5a659fcdd28427a3ec7a5a2ee5b4b168e3e15f0d  spantik_cpr_trial
+
+The DRC review of ``make results`` (about five hours) was not run on this
+machine; its figures stay those of records 25 and 26.

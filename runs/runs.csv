@@ -111,3 +111,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 34_replaced_machine_release,cpr_lane_1250,sign-off,35.9,0,9.2,0,0,2414.7,b615d14
 34_replaced_machine_release,spantik_cpr_1250,sign-off,47.6,0,7.7,0,0,3815.5,b615d14
 34_replaced_machine_release,all,CI from a fresh clone,not run,not run,not run,not run,not run,not recorded,b615d14
+34_replaced_machine_release,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,576bd9f
+34_replaced_machine_release,spantik_cpr_trial,sign-off,55.1,0,10.0,0,0,3779.6,576bd9f
