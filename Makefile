@@ -14,9 +14,21 @@ ECO_LEVELS := $(addsuffix _eco,$(LEVELS))
 # flow/LEVEL_1250.tcl and the floorplan of the 1.0625 GHz level.
 GRADE := 1250
 GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
-level_design = $(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(1))))
+# REVISION B
+# Spare cells are added by ECO to both levels' kit-update ECO databases
+# (LEVEL_spare), and revision B is taken into the spare top on spare cells by
+# rewiring alone (spantik_cpr_fix). These levels take their level's settings
+# with flow/LEVEL_spare.tcl read last, through the hook that a grade uses, so
+# that the top reads the spare lane's views. Revision B's RTL and bench are
+# the frozen ones with eco/revision_b.patch applied, in build/revision_b.
+SPARE := spare
+SPARE_LEVELS := $(addsuffix _$(SPARE),$(LEVELS))
+FIX_LEVEL := spantik_cpr_fix
+REVISION_B := build/revision_b
+
+level_design = $(patsubst %_fix,%,$(patsubst %_$(SPARE),%,$(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(1))))))
 level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT=update ECO_TRIAL=1)$(if \
-  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))
+  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))$(if $(filter %_$(SPARE) %_fix,$(1)),KIT=update GRADE=$(SPARE))
 
 # One tool runs at a time, so that the flow keeps to its thread count.
 .NOTPARALLEL:
@@ -26,15 +38,31 @@ level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT
 .PHONY: all place route views handoff signoff equiv formal drc-review eco-trial results ci ci-flow images clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
   eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views) \
-  grade $(foreach level,$(GRADE_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv)
+  grade $(foreach level,$(GRADE_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
+  revb revision-b $(FIX_LEVEL)-synth $(foreach level,$(SPARE_LEVELS) $(FIX_LEVEL),$(level)-route $(level)-views)
 
-all: place equiv route views eco grade
+all: place equiv route views eco grade revb
 
 # RTL
 RTL_cpr_lane := rtl/spantik_pkg.sv rtl/cpr_clock_gate.sv rtl/cpr_delay_ram.sv \
   $(sort $(wildcard rtl/lane_*.sv)) rtl/cpr_lane.sv
 RTL_spantik_cpr := rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 $(foreach level,$(LEVELS),$(eval RTL_$(level)_$(GRADE) := $(RTL_$(level))))
+
+# Revision B's RTL: the frozen files, patched in a copy. make applies the
+# patch again whenever it or a frozen file that it copies changes.
+RTL_$(FIX_LEVEL) := $(patsubst rtl/%,$(REVISION_B)/rtl/%,$(RTL_spantik_cpr))
+
+$(REVISION_B)/stamp: eco/revision_b.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/pending FORCE
+	$(stamp)
+$(REVISION_B)/done: $(REVISION_B)/stamp
+	rm -rf $(REVISION_B)/rtl $(REVISION_B)/tb
+	mkdir -p $(REVISION_B)
+	cp -r rtl tb $(REVISION_B)/
+	patch -d $(REVISION_B) -p1 --no-backup-if-mismatch -s < eco/revision_b.patch
+	@touch $@
+$(RTL_$(FIX_LEVEL)): $(REVISION_B)/done ;
+revision-b: $(REVISION_B)/done
 
 # STAGE INPUTS
 # Besides these, a stage reads the database of the stage before it. The top
@@ -47,7 +75,8 @@ settings = flow/$(call level_design,$(1)).tcl constraints/$(call level_design,$(
   constraints/$(call level_design,$(1))_shift.sdc flow/kit.tcl flow/setup.tcl flow/checks.tcl tools/tools.mk \
   $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco %_trial %_$(GRADE),$(1)),build/kit_update/banned.txt) \
   $(if $(filter %_trial,$(1)),flow/eco_trial.tcl) \
-  $(if $(filter %_$(GRADE),$(1)),flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
+  $(if $(filter %_$(GRADE),$(1)),flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) \
+  $(if $(filter %_$(SPARE) %_fix,$(1)),flow/$(call level_design,$(1))_$(SPARE).tcl build/kit_update/banned.txt)
 frozen_floorplan = $(if $(filter %_$(GRADE),$(1)),build/$(call level_design,$(1))/2_floorplan.def)
 SETTINGS = $(call settings,$*)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
@@ -69,6 +98,13 @@ VIEWS_cpr_lane_$(GRADE) :=
 VIEWS_spantik_cpr_$(GRADE) := $(GRADE_LANE_VIEWS)
 BLOCK_GDS_cpr_lane_$(GRADE) :=
 BLOCK_GDS_spantik_cpr_$(GRADE) := build/cpr_lane_$(GRADE)/6_final.gds
+SPARE_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_$(SPARE)/,$(LANE_VIEWS))
+VIEWS_cpr_lane_$(SPARE) :=
+VIEWS_spantik_cpr_$(SPARE) := $(SPARE_LANE_VIEWS)
+VIEWS_$(FIX_LEVEL) := $(SPARE_LANE_VIEWS)
+BLOCK_GDS_cpr_lane_$(SPARE) :=
+BLOCK_GDS_spantik_cpr_$(SPARE) := build/cpr_lane_$(SPARE)/6_final.gds
+BLOCK_GDS_$(FIX_LEVEL) := build/cpr_lane_$(SPARE)/6_final.gds
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -113,6 +149,12 @@ build/%/stamps/views: build/%/6_final.odb flow/views.tcl $$(SETTINGS) FORCE
 build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_eco) $$(VIEWS_$$*_eco) FORCE
 	$(stamp)
 build/%_trial/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_trial) $$(VIEWS_$$*_trial) FORCE
+	$(stamp)
+build/%_$(SPARE)/stamps/spare: build/%_eco/6_final.odb flow/spare.tcl flow/eco_round.tcl flow/shift_round.tcl \
+  $$(call settings,$$*_$(SPARE)) $$(VIEWS_$$*_$(SPARE)) FORCE
+	$(stamp)
+build/$(FIX_LEVEL)/stamps/fix: build/spantik_cpr_$(SPARE)/6_final.odb flow/fix.tcl eco/revision_b_fix.tcl \
+  $(call settings,$(FIX_LEVEL)) $(VIEWS_$(FIX_LEVEL)) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
@@ -191,6 +233,24 @@ build/%_trial/5_3_fill.odb: build/%_trial/stamps/eco
 	$(call layout,$*_trial,flow/eco.tcl,5_eco)
 	$(call layout,$*_trial,flow/shift_round.tcl,5_eco_shift,FROM=5_eco TO=5_3_fill)
 
+# SPARE CELLS
+# Spare clusters go into free sites of the kit-update ECO database, with
+# their tie nets and scan links, followed by hold rounds in functional and
+# shift mode that only insert buffers. The stage writes where the fill stage
+# would, so that the final stages, the GDS and the views are made as for the
+# frozen level.
+build/%_$(SPARE)/5_3_fill.odb: build/%_$(SPARE)/stamps/spare
+	$(call layout,$*_$(SPARE),flow/spare.tcl,5_spare)
+	$(call layout,$*_$(SPARE),flow/shift_round.tcl,5_spare_shift,FROM=5_spare TO=5_3_fill)
+
+# METAL-ONLY FIX
+# Revision B on the spare top's cells, by rewiring alone: the changes are
+# listed in eco/revision_b_fix.tcl, and the stage stops on any name that it
+# does not find. No cell is added, removed, resized or moved.
+build/$(FIX_LEVEL)/5_3_fill.odb: build/$(FIX_LEVEL)/stamps/fix
+	$(call layout,$(FIX_LEVEL),flow/fix.tcl,5_fix)
+
+
 # FINAL DATABASE, PARASITICS AND TIMING
 # Timing is reported at the slow and fast corners with the extracted
 # parasitics, one mode a session.
@@ -218,6 +278,9 @@ MACRO_LEFS_cpr_lane_trial := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_trial := $(MACRO_LEFS_spantik_cpr_eco)
 MACRO_LEFS_cpr_lane_$(GRADE) := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_$(GRADE) := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_$(GRADE)/views/cpr_lane.lef
+MACRO_LEFS_cpr_lane_$(SPARE) := $(MACRO_LEFS_cpr_lane)
+MACRO_LEFS_spantik_cpr_$(SPARE) := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_$(SPARE)/views/cpr_lane.lef
+MACRO_LEFS_$(FIX_LEVEL) := $(MACRO_LEFS_spantik_cpr_$(SPARE))
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -239,6 +302,7 @@ build/%/views.done: build/%/stamps/views
 $(LANE_VIEWS): build/cpr_lane/views.done ;
 $(ECO_LANE_VIEWS): build/cpr_lane_eco/views.done ;
 $(GRADE_LANE_VIEWS): build/cpr_lane_$(GRADE)/views.done ;
+$(SPARE_LANE_VIEWS): build/cpr_lane_$(SPARE)/views.done ;
 
 # HAND-OFF
 # GDS, abstract, Liberty and SPEF of each corner, netlist, SDC of each mode
@@ -279,8 +343,9 @@ doc/images/%_routed.png: build/%/6_final.def flow/picture.tcl
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
-$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
-$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(FIX_LEVEL),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(FIX_LEVEL),$(eval $(level)-views: build/handoff/$(level)/done))
+$(FIX_LEVEL)-synth: build/$(FIX_LEVEL)/synth.v
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
 lane-%: cpr_lane-% ;
 top-%: spantik_cpr-% ;
@@ -293,10 +358,14 @@ views: cpr_lane-views spantik_cpr-views
 
 eco: $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 
+# Revision B: both spare levels and the fixed top, routed, with their views,
+# and revision B's synthesis.
+revb: $(foreach level,$(SPARE_LEVELS) $(FIX_LEVEL),$(level)-route $(level)-views) $(FIX_LEVEL)-synth
+
 # The 1250 MHz grade: both levels routed, with their views and proofs.
 grade: $(foreach level,$(GRADE_LEVELS),$(level)-route $(level)-views $(level)-equiv)
 
-handoff: views eco grade
+handoff: views eco grade revb
 
 # SIGN-OFF
 # Both levels, their ECOs and the 1250 MHz grade from a clean tree, then the
@@ -390,6 +459,7 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(addsuffix _trial,$(LEVELS)) handoff kit_update)
+	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(addsuffix _trial,$(LEVELS)) $(SPARE_LEVELS) $(FIX_LEVEL) \
+	  handoff kit_update revision_b)
 
 FORCE:
