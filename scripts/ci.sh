@@ -70,6 +70,18 @@ step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock,design --
 step lane-trial-lock signoff run signoff/cpr_lane_trial.toml --only lock,design --out "$out/lane-trial-lock"
 step top-trial-lock signoff run signoff/spantik_cpr_trial.toml --only lock,design --out "$out/top-trial-lock"
 
+# REVISION B
+# The patch is applied to a copy of the RTL and bench, and both spare levels
+# and the fixed top are read with their lock, design and bench checks. Their
+# layouts, mutants and coverage run in make signoff.
+step lane-spare-function signoff run signoff/cpr_lane_spare.toml -j "$jobs" --only lock,design,bench --out "$out/lane-spare-function"
+step top-spare-function signoff run signoff/spantik_cpr_spare.toml -j "$jobs" --only lock,design,bench --out "$out/top-spare-function"
+if step revision-b make revision-b; then
+    step top-fix-function signoff run signoff/spantik_cpr_fix.toml -j "$jobs" --only lock,design,bench --out "$out/top-fix-function"
+else
+    skip top-fix-function revision-b
+fi
+
 # 1250 MHZ GRADE
 # The grade's configurations are read with their design check. Both levels
 # are placed in the floorplans of the 1.0625 GHz levels, held to the

@@ -1,4 +1,4 @@
-include = ["signoff/spantik_cpr.limits.toml", "signoff/spantik_cpr_common.toml", "signoff/spantik_cpr_modes.toml"]
+include = ["signoff/spantik_cpr.limits.toml", "signoff/spantik_cpr_common.toml", "signoff/spantik_cpr_gates.toml", "signoff/spantik_cpr_modes.toml"]
 
 [files]
 synth = "build/spantik_cpr/synth.v"

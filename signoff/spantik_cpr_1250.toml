@@ -1,4 +1,4 @@
-include = ["signoff/spantik_cpr_1250.limits.toml", "signoff/spantik_cpr_common.toml", "signoff/spantik_cpr_1250_modes.toml", "signoff/kit_update.toml"]
+include = ["signoff/spantik_cpr_1250.limits.toml", "signoff/spantik_cpr_common.toml", "signoff/spantik_cpr_gates.toml", "signoff/spantik_cpr_1250_modes.toml", "signoff/kit_update.toml"]
 
 # 1250 MHZ GRADE
 [files]

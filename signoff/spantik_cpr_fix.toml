@@ -18,6 +18,13 @@ start = "build/spantik_cpr_spare/6_final.def"
 keep = ["base_layers", "netlist", "ports", "pins", "outline"]
 reason = "revision B is a metal-only change of the spare top"
 
+# CLOCK-GATE BENCH
+# Revision B's copy of the bench that checks when the gated clocks pulse.
+[[extra_bench]]
+top = "clock_gate_tb"
+files = ["build/revision_b/tb/clock_gate_tb.sv"]
+plusargs = ["+test=gates", "+test=gates +verilator+rand+reset+2 +verilator+seed+3"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = ["signoff/spantik_cpr.limits.toml", "signoff/spantik_cpr_common.toml", "signoff/spantik_cpr_modes.toml", "signoff/kit_update.toml"]
+include = ["signoff/spantik_cpr.limits.toml", "signoff/spantik_cpr_common.toml", "signoff/spantik_cpr_gates.toml", "signoff/spantik_cpr_modes.toml", "signoff/kit_update.toml"]
 
 # Spare cells change no function, so the frozen synthesis netlist stands.
 [files]
