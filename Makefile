@@ -21,21 +21,21 @@ GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
 # with flow/LEVEL_spare.tcl read last, through the hook that a grade uses, so
 # that the top reads the spare lane's views. Revision B's RTL and bench are
 # the frozen ones with eco/revision_b.patch applied, in build/revision_b.
-SPARE := spare
-SPARE_LEVELS := $(addsuffix _$(SPARE),$(LEVELS))
+
+SPARE_LEVELS := $(addsuffix _spare,$(LEVELS))
 FIX_LEVEL := spantik_cpr_fix
 REVISION_B := build/revision_b
 
-level_design = $(patsubst %_fix,%,$(patsubst %_$(SPARE),%,$(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(1))))))
+level_design = $(patsubst %_fix,%,$(patsubst %_spare,%,$(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(1))))))
 level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT=update ECO_TRIAL=1)$(if \
-  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))$(if $(filter %_$(SPARE) %_fix,$(1)),KIT=update GRADE=$(SPARE))
+  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))$(if $(filter %_spare %_fix,$(1)),KIT=update GRADE=spare)
 
 # One tool runs at a time, so that the flow keeps to its thread count.
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all place route views handoff signoff equiv formal drc-review eco-trial results ci ci-flow images clean FORCE \
+.PHONY: all place route views handoff signoff equiv formal drc-review eco-trial results ci ci-flow images clean FORCE check-released \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
   eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views) \
   grade $(foreach level,$(GRADE_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
@@ -76,7 +76,7 @@ settings = flow/$(call level_design,$(1)).tcl constraints/$(call level_design,$(
   $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco %_trial %_$(GRADE),$(1)),build/kit_update/banned.txt) \
   $(if $(filter %_trial,$(1)),flow/eco_trial.tcl) \
   $(if $(filter %_$(GRADE),$(1)),flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) \
-  $(if $(filter %_$(SPARE) %_fix,$(1)),flow/$(call level_design,$(1))_$(SPARE).tcl build/kit_update/banned.txt)
+  $(if $(filter %_spare %_fix,$(1)),flow/$(call level_design,$(1))_spare.tcl build/kit_update/banned.txt)
 frozen_floorplan = $(if $(filter %_$(GRADE),$(1)),build/$(call level_design,$(1))/2_floorplan.def)
 SETTINGS = $(call settings,$*)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
@@ -98,13 +98,13 @@ VIEWS_cpr_lane_$(GRADE) :=
 VIEWS_spantik_cpr_$(GRADE) := $(GRADE_LANE_VIEWS)
 BLOCK_GDS_cpr_lane_$(GRADE) :=
 BLOCK_GDS_spantik_cpr_$(GRADE) := build/cpr_lane_$(GRADE)/6_final.gds
-SPARE_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_$(SPARE)/,$(LANE_VIEWS))
-VIEWS_cpr_lane_$(SPARE) :=
-VIEWS_spantik_cpr_$(SPARE) := $(SPARE_LANE_VIEWS)
+SPARE_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_spare/,$(LANE_VIEWS))
+VIEWS_cpr_lane_spare :=
+VIEWS_spantik_cpr_spare := $(SPARE_LANE_VIEWS)
 VIEWS_$(FIX_LEVEL) := $(SPARE_LANE_VIEWS)
-BLOCK_GDS_cpr_lane_$(SPARE) :=
-BLOCK_GDS_spantik_cpr_$(SPARE) := build/cpr_lane_$(SPARE)/6_final.gds
-BLOCK_GDS_$(FIX_LEVEL) := build/cpr_lane_$(SPARE)/6_final.gds
+BLOCK_GDS_cpr_lane_spare :=
+BLOCK_GDS_spantik_cpr_spare := build/cpr_lane_spare/6_final.gds
+BLOCK_GDS_$(FIX_LEVEL) := build/cpr_lane_spare/6_final.gds
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -150,10 +150,10 @@ build/%_eco/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl fl
 	$(stamp)
 build/%_trial/stamps/eco: build/%/6_final.odb flow/eco.tcl flow/shift_round.tcl flow/eco_round.tcl $$(call settings,$$*_trial) $$(VIEWS_$$*_trial) FORCE
 	$(stamp)
-build/%_$(SPARE)/stamps/spare: build/%_eco/6_final.odb flow/spare.tcl flow/eco_round.tcl flow/shift_round.tcl \
-  $$(call settings,$$*_$(SPARE)) $$(VIEWS_$$*_$(SPARE)) FORCE
+build/%_spare/stamps/spare: build/%_eco/6_final.odb flow/spare.tcl flow/eco_round.tcl flow/shift_round.tcl \
+  $$(call settings,$$*_spare) $$(VIEWS_$$*_spare) FORCE
 	$(stamp)
-build/$(FIX_LEVEL)/stamps/fix: build/spantik_cpr_$(SPARE)/6_final.odb flow/fix.tcl eco/revision_b_fix.tcl \
+build/$(FIX_LEVEL)/stamps/fix: build/spantik_cpr_spare/6_final.odb flow/fix.tcl eco/revision_b_fix.tcl \
   $(call settings,$(FIX_LEVEL)) $(VIEWS_$(FIX_LEVEL)) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
@@ -239,9 +239,9 @@ build/%_trial/5_3_fill.odb: build/%_trial/stamps/eco
 # shift mode that only insert buffers. The stage writes where the fill stage
 # would, so that the final stages, the GDS and the views are made as for the
 # frozen level.
-build/%_$(SPARE)/5_3_fill.odb: build/%_$(SPARE)/stamps/spare
-	$(call layout,$*_$(SPARE),flow/spare.tcl,5_spare)
-	$(call layout,$*_$(SPARE),flow/shift_round.tcl,5_spare_shift,FROM=5_spare TO=5_3_fill)
+build/%_spare/5_3_fill.odb: build/%_spare/stamps/spare
+	$(call layout,$*_spare,flow/spare.tcl,5_spare)
+	$(call layout,$*_spare,flow/shift_round.tcl,5_spare_shift,FROM=5_spare TO=5_3_fill)
 
 # METAL-ONLY FIX
 # Revision B on the spare top's cells, by rewiring alone: the changes are
@@ -278,9 +278,9 @@ MACRO_LEFS_cpr_lane_trial := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_trial := $(MACRO_LEFS_spantik_cpr_eco)
 MACRO_LEFS_cpr_lane_$(GRADE) := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_$(GRADE) := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_$(GRADE)/views/cpr_lane.lef
-MACRO_LEFS_cpr_lane_$(SPARE) := $(MACRO_LEFS_cpr_lane)
-MACRO_LEFS_spantik_cpr_$(SPARE) := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_$(SPARE)/views/cpr_lane.lef
-MACRO_LEFS_$(FIX_LEVEL) := $(MACRO_LEFS_spantik_cpr_$(SPARE))
+MACRO_LEFS_cpr_lane_spare := $(MACRO_LEFS_cpr_lane)
+MACRO_LEFS_spantik_cpr_spare := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_spare/views/cpr_lane.lef
+MACRO_LEFS_$(FIX_LEVEL) := $(MACRO_LEFS_spantik_cpr_spare)
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -302,7 +302,7 @@ build/%/views.done: build/%/stamps/views
 $(LANE_VIEWS): build/cpr_lane/views.done ;
 $(ECO_LANE_VIEWS): build/cpr_lane_eco/views.done ;
 $(GRADE_LANE_VIEWS): build/cpr_lane_$(GRADE)/views.done ;
-$(SPARE_LANE_VIEWS): build/cpr_lane_$(SPARE)/views.done ;
+$(SPARE_LANE_VIEWS): build/cpr_lane_spare/views.done ;
 
 # HAND-OFF
 # GDS, abstract, Liberty and SPEF of each corner, netlist, SDC of each mode
@@ -400,6 +400,14 @@ signoff:
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed"; exit 1; fi
 
 equiv: cpr_lane-equiv spantik_cpr-equiv
+
+# RELEASED LAYOUTS
+# Revision B leaves the released levels as they were: their routed DEFs must
+# keep the SHA-256 sums of runs record 34. A missing DEF fails.
+RELEASED_SUMS ?= runs/released_defs.sha256
+
+check-released:
+	sha256sum --check --strict $(RELEASED_SUMS)
 
 # FORMAL
 # The AXI ready gate's proof at the minimum reset lengths, the same check with

@@ -194,8 +194,8 @@ puts "scan links on one clk leaf: [llength $links]"
 
 # CLUSTER PLACES
 # Each target is {x y ungated}. Grid points are taken at the centres of equal
-# cells, and one that falls on a macro or its halo moves sideways to the
-# nearer edge of the blocked box, 2 um clear.
+# cells, and one that falls on a macro or its halo moves to the nearest edge
+# of the blocked box, 2 um clear.
 set blocked {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -206,13 +206,19 @@ foreach inst [$block getInsts] {
 }
 
 proc clear_of_macros {x y} {
-  foreach box $::blocked {
-    lassign $box left bottom right top
-    if {$x > $left - 1.0 && $x < $right + 1.0 && $y > $bottom - 1.0 && $y < $top + 1.0} {
-      set x [expr {$x - $left < $right - $x ? $left - 2.0 : $right + 2.0}]
+  foreach pass {1 2} {
+    foreach box $::blocked {
+      lassign $box left bottom right top
+      if {$x > $left - 1.0 && $x < $right + 1.0 && $y > $bottom - 1.0 && $y < $top + 1.0} {
+        set moves [list [list [expr {$x - $left + 2.0}] [expr {$left - 2.0}] $y] \
+          [list [expr {$right + 2.0 - $x}] [expr {$right + 2.0}] $y] \
+          [list [expr {$y - $bottom + 2.0}] $x [expr {$bottom - 2.0}]] \
+          [list [expr {$top + 2.0 - $y}] $x [expr {$top + 2.0}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] step x y
+      }
     }
   }
-  return $x
+  return [list $x $y]
 }
 
 proc grid {left bottom right top columns rows} {
@@ -223,7 +229,7 @@ proc grid {left bottom right top columns rows} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$left + ($column + 0.5) * $width}]
       set y [expr {$bottom + ($row + 0.5) * $height}]
-      lappend points [list [clear_of_macros $x $y] $y 0]
+      lappend points [list {*}[clear_of_macros $x $y] 0]
     }
   }
   return $points
@@ -280,7 +286,101 @@ if {$design eq "cpr_lane"} {
     error "only $near clusters lie within $SPARE_NEAR_DISTANCE um of the register file"
   }
 }
-puts "spare clusters: [llength $targets]"
+
+# REACH
+# A grid alone leaves the cells between clusters that legalization has
+# pushed apart, and those beside the memories, just over 12 um away. Each
+# cluster off the register file therefore moves toward the farthest cell
+# that it serves, in shrinking steps, and the places with the smallest
+# largest distance are kept. Cells are taken on a 1 um raster, and the
+# channel's repeaters are left out, as no cluster may stand there.
+set channels {}
+if {$design ne "cpr_lane"} {
+  foreach low $lanes {
+    foreach high $lanes {
+      set x0 [expr {max([$low xMin], [$high xMin])}]
+      set x1 [expr {min([$low xMax], [$high xMax])}]
+      if {$x1 > $x0 && [$high yMin] > [$low yMax]} {
+        lappend channels [list [microns $x0] [microns [$low yMax]] [microns $x1] [microns [$high yMin]]]
+      }
+    }
+  }
+}
+proc in_channel {x y} {
+  foreach box $::channels {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set raster [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  lassign [centre $inst] x y
+  if {[in_channel $x $y]} continue
+  dict set raster "[expr {int(floor($x)) + 0.5}] [expr {int(floor($y)) + 0.5}]" 1
+}
+set raster [dict keys $raster]
+
+# Returns the largest distance and, for each target, its farthest cell.
+proc reach_of {targets} {
+  set farthest [lrepeat [llength $targets] {0.0 {}}]
+  set largest 0.0
+  foreach point $::raster {
+    lassign $point x y
+    set nearest 1e18
+    set index 0
+    set owner 0
+    foreach target $targets {
+      set dx [expr {[lindex $target 0] - $x}]
+      set dy [expr {[lindex $target 1] - $y}]
+      set square [expr {$dx * $dx + $dy * $dy}]
+      if {$square < $nearest} {
+        set nearest $square
+        set owner $index
+      }
+      incr index
+    }
+    if {$nearest > [lindex $farthest $owner 0]} {
+      lset farthest $owner [list $nearest $point]
+    }
+    set largest [expr {max($largest, $nearest)}]
+  }
+  return [list [expr {sqrt($largest)}] $farthest]
+}
+
+set best_targets $targets
+set best_reach 1e9
+for {set step 0} {$step < $SPARE_REACH_STEPS} {incr step} {
+  lassign [reach_of $targets] reach farthest
+  if {$reach < $best_reach} {
+    set best_reach $reach
+    set best_targets $targets
+  }
+  set fraction [expr {1.0 / ($step + 3)}]
+  set moved {}
+  foreach target $targets far $farthest {
+    lassign $target x y ungated
+    lassign [lindex $far 1] far_x far_y
+    if {$ungated || $far_x eq ""} {
+      lappend moved $target
+      continue
+    }
+    lassign [clear_of_macros [expr {$x + ($far_x - $x) * $fraction}] [expr {$y + ($far_y - $y) * $fraction}]] new_x new_y
+    if {[in_channel $new_x $new_y]} {
+      lappend moved $target
+    } else {
+      lappend moved [list $new_x $new_y 0]
+    }
+  }
+  set targets $moved
+}
+set targets $best_targets
+puts [format "spare clusters: %d, reach %.2f um over %d raster points of 1 um" [llength $targets] $best_reach [llength $raster]]
 
 # CLUSTERS
 # Gate inputs go to the cluster's own tie cells, NAND inputs high and the

@@ -339,9 +339,12 @@ if {$grade ne ""} {
 # UPDATE LOOP LATENCY
 # The figure that the testbench prints and sign-off records in its report of
 # this level. The latest report that holds it counts. A grade's level counts
-# only its own runs, and the other levels the runs of their design's name and
-# its ECO and trial.
-if {[info exists env(GRADE)]} {
+# only its own runs, a level named by REPORT_NAME (revision B) only that
+# name's, and the other levels the runs of their design's name and its ECO
+# and trial.
+if {[info exists env(REPORT_NAME)]} {
+  set report_name $env(REPORT_NAME)
+} elseif {[info exists env(GRADE)]} {
   set report_name "${level}_$env(GRADE)"
 } else {
   set report_name "$level\(_eco|_trial\)?"
