@@ -4,20 +4,32 @@
 # With ECO=1 the same checks read the ECO levels' results, with TRIAL=1 the
 # ECO trial's, whose top holds the lane's real ECO, and with GRADE=1250 those
 # of the 1250 MHz grade, built on the updated kit with its own settings.
-# Only a GRADE given to make selects the grade here, since the Makefile sets
-# its own after reading this file.
+# Revision B adds SPARE=1, both spare levels, and FIX=1, the fixed top alone
+# on the spare lane. Both also check the spare clusters, and FIX=1 lists the
+# masks that the fix changes.
+# The Makefile sets GRADE for itself after reading this file, so only a
+# value given to make selects here, and each selection is fixed now.
 ECO ?=
 TRIAL ?=
-RESULT := $(if $(TRIAL),_trial,$(if $(ECO),_eco,$(if $(GRADE),_$(GRADE))))
-LANE_RESULT := $(if $(TRIAL),_eco,$(RESULT))
-KIT_ENV := $(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update,$(if $(GRADE),KIT=update GRADE=$(GRADE))))
+SPARE_SELECTION := $(if $(FIX),fix,$(if $(SPARE),spare))
+RESULT := $(if $(SPARE_SELECTION),_$(SPARE_SELECTION),$(if $(TRIAL),_trial,$(if $(ECO),_eco,$(if $(GRADE),_$(GRADE)))))
+LANE_RESULT := $(if $(SPARE_SELECTION),_spare,$(if $(TRIAL),_eco,$(RESULT)))
+KIT_ENV := $(if $(SPARE_SELECTION),KIT=update,$(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update,$(if $(GRADE),KIT=update GRADE=$(GRADE)))))
 CHECKS_DIR ?= build/checks$(RESULT)
-CHECK_LEVELS ?= cpr_lane spantik_cpr
+CHECK_LEVELS ?= $(if $(FIX),spantik_cpr,cpr_lane spantik_cpr)
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
-CHECK_STEPS ?= scan-shift flat-timing check-targets check-floorplan final-equiv
+CHECK_STEPS ?= scan-shift flat-timing check-targets check-floorplan final-equiv$(if $(SPARE_SELECTION), spare-reach)$(if $(FIX), mask-list)
 
-.PHONY: checks scan-shift flat-timing check-targets check-floorplan final-equiv
+# The revision B levels take their level's settings with the spare ones read
+# last, as their flow does, and their own chain lists, since spare flops join
+# the chains. The fixed top is proved against revision B's RTL.
+SETTINGS_ENV := $(if $(SPARE_SELECTION),KIT=update GRADE=spare,$(KIT_ENV))
+CHAIN_ENV := $(if $(SPARE_SELECTION),CHAIN_LIST=build/$${level}$(RESULT)/scan_chains.txt \
+  LANE_CHAIN_LIST=build/cpr_lane$(LANE_RESULT)/scan_chains.txt )
+EQUIV_RTL := $(if $(FIX),_fix)
+
+.PHONY: checks scan-shift flat-timing check-targets check-floorplan final-equiv spare-reach mask-list
 
 checks:
 	@failed=; \
@@ -36,7 +48,7 @@ scan-shift:
 	for level in $(CHECK_LEVELS); do \
 	  folder=$(CHECKS_DIR)/scan_shift/$$level; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if ! NETLIST=build/$${level}$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(LANE_RESULT)/6_final.v \
+	  if ! $(CHAIN_ENV)NETLIST=build/$${level}$(RESULT)/6_final.v LANE_NETLIST=build/cpr_lane$(LANE_RESULT)/6_final.v \
 	    tclsh scripts/scan_shift.tcl $$level $$folder > $$folder/chains.log 2>&1; then \
 	    cat $$folder/chains.log; echo "scan-shift $$level FAIL, no bench built"; failed=$$((failed + 1)); continue; \
 	  fi; \
@@ -84,7 +96,7 @@ check-targets:
 	failed=0; \
 	for level in $(CHECK_LEVELS); do \
 	  log=$(CHECKS_DIR)/targets/$$level.log; \
-	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) \
+	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) $(if $(SPARE_SELECTION),REPORT_NAME=$${level}$(RESULT)) \
 	    LANE_LEF=build/cpr_lane$(LANE_RESULT)/views/cpr_lane.lef DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
@@ -118,16 +130,16 @@ final-equiv:
 	for level in $(CHECK_LEVELS); do \
 	  folder=$(CHECKS_DIR)/final_equiv/$$level; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if ! DESIGN=$$level RESULTS=build/$${level}$(RESULT) FROM=6_final NETLIST=$$folder/net.v $(KIT_ENV) \
+	  if ! DESIGN=$$level RESULTS=build/$${level}$(RESULT) FROM=6_final NETLIST=$$folder/net.v $(SETTINGS_ENV) \
 	    laypnr -threads $(CHECK_THREADS) -no_splash -exit flow/equiv_netlist.tcl > $$folder/netlist.log 2>&1; then \
 	    tail -n 5 $$folder/netlist.log; echo "final-equiv $$level FAIL, no netlist written"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  case $$level in \
 	    cpr_lane) rtl="$(RTL_cpr_lane)";; \
-	    spantik_cpr) rtl="$(RTL_spantik_cpr)";; \
+	    spantik_cpr) rtl="$(RTL_spantik_cpr$(EQUIV_RTL))";; \
 	    *) echo "final-equiv $$level FAIL, no RTL list"; failed=$$((failed + 1)); continue;; \
 	  esac; \
-	  EQUIV_DIR=$$folder/equiv $(KIT_ENV) tclsh tools/equiv.tcl $${level}$(RESULT) $$folder/net.v $$rtl \
+	  EQUIV_DIR=$$folder/equiv $(SETTINGS_ENV) tclsh tools/equiv.tcl $${level}$(RESULT) $$folder/net.v $$rtl \
 	    > $$folder/equiv.log 2>&1; status=$$?; \
 	  grep 'Verdict' $$folder/equiv.log; \
 	  if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $$folder/equiv.log; then \
@@ -137,3 +149,38 @@ final-equiv:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# SPARE CELLS
+# The clusters of each revision B level: complete clusters, their count,
+# reach and keep-outs, and at the top those by the register file. The list
+# of spare cells with their places is kept for the hand-off.
+spare-reach:
+	@if [ -z "$(SPARE_SELECTION)" ]; then echo "spare-reach FAIL, no spare level without SPARE=1 or FIX=1"; exit 1; fi; \
+	mkdir -p $(CHECKS_DIR)/spare_reach; \
+	failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  log=$(CHECKS_DIR)/spare_reach/$$level.log; \
+	  LEVEL=$$level $(SETTINGS_ENV) DEF=build/$${level}$(RESULT)/6_final.def \
+	    LANE_LEF=build/cpr_lane$(LANE_RESULT)/views/cpr_lane.lef SPARE_LIST=$(CHECKS_DIR)/spare_reach/$${level}$(RESULT)_spares.txt \
+	    openroad -no_init -no_splash -exit scripts/spare_reach.tcl > $$log 2>&1; status=$$?; \
+	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e 'ERROR' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS spare_reach $$level" $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# MASK LIST
+# The fixed top's GDS against the spare top's, layer by layer. Only metal
+# and via layers may differ, and those that do are the masks to remake.
+mask-list:
+	@if [ -z "$(FIX)" ]; then echo "mask-list FAIL, no fixed level without FIX=1"; exit 1; fi; \
+	mkdir -p $(CHECKS_DIR)/mask_list; \
+	log=$(CHECKS_DIR)/mask_list/mask_list.log; \
+	klayout -zz -rd spare_gds=build/spantik_cpr_spare/6_final.gds -rd fix_gds=build/spantik_cpr$(RESULT)/6_final.gds \
+	  -rd out_file=$(CHECKS_DIR)/mask_list/spantik_cpr$(RESULT)_masks.txt -rd threads=$(CHECK_THREADS) \
+	  -r scripts/mask_list.py > $$log 2>&1; status=$$?; \
+	grep -e '^masks' -e '^PASS' -e '^FAIL' -e 'ERROR' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^PASS mask_list' $$log; then \
+	  echo "mask-list PASS  $$log"; \
+	else \
+	  echo "mask-list FAIL  $$log"; exit 1; \
+	fi

@@ -1,9 +1,10 @@
 set level [lindex $argv 0]
 set netlist [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-# An ECO, trial or grade level takes its level's settings, the updated kit
-# when KIT says so, and a grade's settings when GRADE says so.
-regsub {_(eco|trial|[0-9]+)$} $level {} design
+# An ECO, trial, grade, spare or fixed level takes its level's settings, the
+# updated kit when KIT says so, and a grade's or revision B's settings when
+# GRADE says so.
+regsub {_(eco|trial|spare|fix|[0-9]+)$} $level {} design
 source flow/$design.tcl
 
 # FOLDER
@@ -40,12 +41,18 @@ exec gatesyn ref --top $design {*}$options --remove-port scan_out --findings $fo
   -o $folder/in/ref.v {*}$rtl >@ stdout 2>@ stderr
 file copy $netlist $folder/in/net.v
 # The hints come from the synthesis that made the netlist: a grade's own, or
-# the frozen level's for an ECO or trial level, which has none of its own.
-set stages build/$level/synth_stages
-if {![file isdirectory $stages]} {
-  set stages build/$design/synth_stages
+# the frozen level's for an ECO, trial or spare level, which has none of its
+# own. The fixed top is the frozen netlist rewired by hand, which neither
+# synthesis describes, and revision B's hints stop the proof with no answer
+# (INCONCLUSIVE), so it is proved without hints.
+set hints [expr {![string match *_fix $level]}]
+if {$hints} {
+  set stages build/$level/synth_stages
+  if {![file isdirectory $stages]} {
+    set stages build/$design/synth_stages
+  }
+  file copy $stages $folder/in/stages
 }
-file copy $stages $folder/in/stages
 
 # JOB
 # scan_en is held low, as in functional mode. With two clocks the control
@@ -65,7 +72,9 @@ if {[llength $CLOCK_PORTS] > 1} {
   puts $job "control_rule: off"
 }
 puts $job "constants: {scan_en: 0}"
-puts $job "hints: \['in/stages'\]"
+if {$hints} {
+  puts $job "hints: \['in/stages'\]"
+}
 puts $job "threads: $env(THREADS)"
 puts $job "budget_wall_s: 3600"
 puts $job "report_json: 'report.json'"
