@@ -308,8 +308,15 @@ $(SPARE_LANE_VIEWS): build/cpr_lane_spare/views.done ;
 # GDS, abstract, Liberty and SPEF of each corner, netlist, SDC of each mode
 # and the pin placement that the flow wrote. An ECO level's files keep the
 # design's name in a folder of their own.
-build/handoff/%/done: build/%/6_final.gds build/%/views.done
+# Revision B's levels also hand off their spare cells with places, and the
+# fixed top the masks that it changes.
+HANDOFF_EXTRA_cpr_lane_spare := build/cpr_lane_spare/spare_cells.txt
+HANDOFF_EXTRA_spantik_cpr_spare := build/spantik_cpr_spare/spare_cells.txt
+HANDOFF_EXTRA_$(FIX_LEVEL) := build/$(FIX_LEVEL)/spare_cells.txt build/$(FIX_LEVEL)/masks.txt
+
+build/handoff/%/done: build/%/6_final.gds build/%/views.done $$(HANDOFF_EXTRA_$$*)
 	@rm -rf $(@D) && mkdir -p $(@D)
+	$(if $(HANDOFF_EXTRA_$*),cp $(HANDOFF_EXTRA_$*) $(@D)/)
 	design=$(call level_design,$*); \
 	cp build/$*/6_final.gds $(@D)/$$design.gds && \
 	cp build/$*/6_final.v $(@D)/$$design.v && \
@@ -321,6 +328,22 @@ build/handoff/%/done: build/%/6_final.gds build/%/views.done
 	done && \
 	for mode in func shift; do cp build/$*/6_final_$$mode.sdc $(@D)/$${design}_$$mode.sdc || exit 1; done
 	@touch $@
+
+# SPARE CELLS AND MASKS
+# The reach check writes the spare cells with their places, and fails the
+# list on a missing cluster, a short reach or a spare in a keep-out. The
+# mask list compares the fixed GDS with the spare top's layer by layer and
+# fails if a base layer differs.
+build/%/spare_cells.txt: build/%/6_final.def scripts/spare_reach.tcl flow/$$(call level_design,$$*)_spare.tcl
+	LEVEL=$(call level_design,$*) KIT=update GRADE=spare DEF=$< LANE_LEF=build/cpr_lane_spare/views/cpr_lane.lef \
+	  SPARE_LIST=$@ openroad -no_init -no_splash -exit scripts/spare_reach.tcl > build/$*/spare_reach.log 2>&1 \
+	  || { tail -20 build/$*/spare_reach.log; exit 1; }
+	@grep '^PASS spare_reach' build/$*/spare_reach.log
+
+build/$(FIX_LEVEL)/masks.txt: build/$(FIX_LEVEL)/6_final.gds build/spantik_cpr_spare/6_final.gds scripts/mask_list.py
+	klayout -zz -rd spare_gds=build/spantik_cpr_spare/6_final.gds -rd fix_gds=$< -rd out_file=$@ -rd threads=4 \
+	  -r scripts/mask_list.py > build/$(FIX_LEVEL)/mask_list.log 2>&1 || { tail -20 build/$(FIX_LEVEL)/mask_list.log; exit 1; }
+	@grep -e '^masks' -e '^PASS' build/$(FIX_LEVEL)/mask_list.log
 
 # PICTURES
 # The router draws no picture, so OpenROAD does. The picture is cut to 800
@@ -368,10 +391,11 @@ grade: $(foreach level,$(GRADE_LEVELS),$(level)-route $(level)-views $(level)-eq
 handoff: views eco grade revb
 
 # SIGN-OFF
-# Both levels, their ECOs and the 1250 MHz grade from a clean tree, then the
-# sign-off command on each lane ahead of its top, since the top's levels
-# check reads the lane's run, then the project's own checks. Every step runs, and the target fails at
-# the end if any failed. With RECORD=1 the runs write their figures to
+# Both levels, their ECOs, the 1250 MHz grade and revision B from a clean
+# tree, the released DEFs against their recorded sums, then the sign-off
+# command on each lane ahead of its top, since the top's levels check reads
+# the lane's run, and the project's own checks. Every step runs, and the
+# target fails at the end if any failed. With RECORD=1 the runs write their figures to
 # runs/signoff.csv. With RELEASE=1 they hold the design to the release bars,
 # where the extra clock-gate bench does not count, and compare the figures
 # with the record, so a release run cannot record.
@@ -385,6 +409,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) all
 	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) check-released || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane.toml || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr.toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) checks || touch $(SIGNOFF_FAILED)
@@ -394,8 +419,14 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_$(GRADE).toml || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_$(GRADE).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) checks GRADE=$(GRADE) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/cpr_lane_spare.toml || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/spantik_cpr_spare.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks SPARE=1 || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/$(FIX_LEVEL).toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks FIX=1 || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck SIM_PERIOD_NS=0.8 SIM_DIR=build/sim_$(GRADE) || touch $(SIGNOFF_FAILED)
+	$(MAKE) xcheck REVISION=B || touch $(SIGNOFF_FAILED)
 	$(MAKE) formal || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed"; exit 1; fi
 
