@@ -1,3 +1,18 @@
+# REVISION B
+# REVISION=B runs every bench on revision B's patched copy of rtl/ and tb/,
+# which the Makefile's revision-b rule makes, and adds its tests. SIM_RTL or
+# SIM_TB alone puts a bench of one revision on the RTL of the other.
+REVISION ?= A
+REVISION_B_COPY := build/revision_b
+ifeq ($(REVISION),B)
+SIM_RTL ?= $(REVISION_B_COPY)/rtl
+SIM_TB ?= $(REVISION_B_COPY)/tb
+SIM_DIR ?= build/sim_revision_b
+REVISION_RUNS := dropped,identifier
+endif
+SIM_RTL ?= rtl
+SIM_TB ?= tb
+
 SIM_DIR ?= build/sim
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
@@ -6,14 +21,17 @@ SIM_PLUSARGS ?=
 
 # Each run is TOP:TEST, the runs that the sign-off configurations list: the
 # main bench's, then the clock-gate bench's, whose second run starts from
-# random register values.
+# random register values. Revision B's two tests share one run, since a
+# configuration takes at most twelve.
 BENCH_TOP := spantik_cpr_tb
 GATE_TOP := clock_gate_tb
 BENCH_RUNS := $(addprefix $(BENCH_TOP):,workload offsets bubbles latency core_reset axi_reset resets_together \
-  tables quiet_reset registers phases) $(GATE_TOP):gates $(GATE_TOP):gates_random
+  tables quiet_reset registers phases $(REVISION_RUNS)) \
+  $(GATE_TOP):gates $(GATE_TOP):gates_random
 
 # FILE LISTS
-DESIGN_FILES = rtl/spantik_pkg.sv $(filter-out rtl/spantik_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.v))
+DESIGN_FILES = $(SIM_RTL)/spantik_pkg.sv $(filter-out $(SIM_RTL)/spantik_pkg.sv,$(sort $(wildcard $(SIM_RTL)/*.sv))) \
+  $(sort $(wildcard sim/*.v))
 BENCH_LIST := $(SIM_DIR)/bench.f
 XCHECK_LIST := $(SIM_DIR)/xcheck.f
 GATE_LIST := $(SIM_DIR)/gates.f
@@ -29,11 +47,14 @@ VERILATOR_OPTIONS := --binary --timing -Wno-fatal -j $(SIM_THREADS)
 
 .PHONY: sim sim-verilator xcheck sim-lists
 
-sim-lists:
+# The copy's files come from the revision-b rule.
+$(REVISION_B_COPY)/rtl/%.sv $(REVISION_B_COPY)/tb/%.sv: $(REVISION_B_COPY)/done ;
+
+sim-lists: $(if $(filter B,$(REVISION)),revision-b)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(DESIGN_FILES) tb/spantik_cpr_tb.sv > $(BENCH_LIST)
-	@printf '%s\n' $(DESIGN_FILES) tb/xcheck_tb.sv > $(XCHECK_LIST)
-	@printf '%s\n' $(DESIGN_FILES) tb/clock_gate_tb.sv > $(GATE_LIST)
+	@printf '%s\n' $(DESIGN_FILES) $(SIM_TB)/spantik_cpr_tb.sv > $(BENCH_LIST)
+	@printf '%s\n' $(DESIGN_FILES) $(SIM_TB)/xcheck_tb.sv > $(XCHECK_LIST)
+	@printf '%s\n' $(DESIGN_FILES) $(SIM_TB)/clock_gate_tb.sv > $(GATE_LIST)
 
 # BENCH IN POPPY
 sim: sim-lists
@@ -55,12 +76,12 @@ sim: sim-lists
 
 # BENCH IN VERILATOR
 # Built and judged as the sign-off command does: the last line that Verilator itself did not print is BENCH PASS.
-$(SIM_DIR)/verilator/$(BENCH_TOP): $(DESIGN_FILES) tb/spantik_cpr_tb.sv | sim-lists
+$(SIM_DIR)/verilator/$(BENCH_TOP): $(DESIGN_FILES) $(SIM_TB)/spantik_cpr_tb.sv | sim-lists
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator $(VERILATOR_OPTIONS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator/obj_$(BENCH_TOP) -o ../$(BENCH_TOP) \
 	  -f $(BENCH_LIST) > $(SIM_DIR)/verilator/build_$(BENCH_TOP).log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator/build_$(BENCH_TOP).log; exit 1; }
 
-$(SIM_DIR)/verilator/$(GATE_TOP): $(DESIGN_FILES) tb/clock_gate_tb.sv | sim-lists
+$(SIM_DIR)/verilator/$(GATE_TOP): $(DESIGN_FILES) $(SIM_TB)/clock_gate_tb.sv | sim-lists
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator $(VERILATOR_OPTIONS) --top-module $(GATE_TOP) --Mdir $(SIM_DIR)/verilator/obj_$(GATE_TOP) -o ../$(GATE_TOP) \
 	  -f $(GATE_LIST) > $(SIM_DIR)/verilator/build_$(GATE_TOP).log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator/build_$(GATE_TOP).log; exit 1; }
