@@ -10,7 +10,10 @@ R19 to R22 come from the review of the later changes in the specification:
 the longer arctangent pipeline and the 32-cycle port latency, the 36-cycle
 update loop, the reset timing, the stop rule, and the table and tap rules.
 R23 and R24 were found in the documents of the released v1.4 design, and
-R25 and R26 come from the review of the 1250 MHz grade's plan.
+R25 and R26 come from the review of the 1250 MHz grade's plan. B1 to B5
+come from the review of revision B's plan, which adds spare cells to the
+kit-update ECO layouts and takes a register change into the top by metal
+alone (Revision B).
 
 A row stays open until its covering test or run exists and passes. A row
 whose fix was a change of document alone is closed. Bench runs are named as
@@ -340,6 +343,80 @@ Findings
        grade's areas
      - closed: the lane routes at 58.9% and the top's own cells at 43.5%
        of the core outside the lanes (runs record 31)
+   * - B1
+     - serious
+     - Revision B was first planned behind a define in ``rtl/``, with its
+       tests added to ``tb/``. The frozen RTL and scripts must stay as they
+       are so that make rebuilds the released databases, and the locked
+       bench fails the lock check once it is edited. Left unchanged, the
+       bench fails revision B, because it expects ID 0x53430001 and a
+       STATUS of 1 after the cycles dropped in its stop waits.
+     - ``rtl/`` and ``tb/`` stay untouched and the bench stays locked.
+       Revision B's RTL and bench changes are a patch in ``eco/`` that
+       make applies to a copy in ``build/revision_b``, and the fixed top's
+       own design description names the copies (Revision B).
+     - sign-off's lock check, the released levels rebuilt by make with
+       their routed DEFs' checksums equal to those recorded in runs record
+       34, and the lock, design and bench checks of ``spantik_cpr_fix``
+     - open: planned, to close with runs record (revision B)
+   * - B2
+     - serious
+     - Every spare flop splits a chain into two new scan links between
+       neighbouring flops and adds a clock sink. Such a link is the hold
+       failure that the design has met (+1.6 ps after routing, runs record
+       17), and the released ECO layouts hold only +9.6 ps in the lane and
+       +6.1 ps at the top. A spare flop on a distant ungated leaf between
+       gated neighbours also adds skew to both links.
+     - Every spare flop takes the clock leaf of its chain neighbours, which
+       are ungated by the register file. After stitching, hold rounds in
+       ``func`` and ``shift`` insert buffers only, with every start cell
+       locked (Revision B, Spare cells).
+     - sign-off of ``cpr_lane_spare`` and ``spantik_cpr_spare``, with hold
+       met in both modes at the fast corner and the frozen placement
+       comparison passing
+     - open: planned, to close with runs record (revision B)
+   * - B3
+     - moderate
+     - Twenty clusters in the lane (33 um²) take its routed utilization to
+       56.94%, against the floorplan check's bound of 56 +- 1%, and leave
+       about 2.7 um² for hold buffers.
+     - Sixteen clusters on a 4 x 4 grid, about 27 um² and 56.8%. The bound
+       is not widened (Revision B, Spare cells).
+     - the floorplan check on the routed DEF of ``cpr_lane_spare``
+     - open: planned, to close with runs record (revision B)
+   * - B4
+     - moderate
+     - Thirty-four clusters at the top, spread over the 12,300 um² outside
+       the lanes, give a pitch of about 19 um and a reach of about 13 um,
+       before the channel, kept for repeaters, is left out and the south
+       end is made denser. The planned patch needs about 25
+       gates, about 12 of them NOR-type, next to the register file, which a
+       plain grid does not place there.
+     - 50 clusters on grids of at most 17 um over the column (4 x 9) and
+       the port strips (7 each), none in the channel, and four more around
+       the centre of the register file, so eight lie within 15 um of it and
+       take ungated leaves (Revision B, Spare cells).
+     - the reach script ``scripts/spare_reach.tcl`` on the routed spare
+       top, which must also be seen to fail on a layout with one cluster
+       removed, and the fix stage's list of the spares taken
+     - open: planned, to close with runs record (revision B)
+   * - B5
+     - minor
+     - Smaller errors of the plan. A cluster holds 15 cells, not 14. The
+       top's utilization rises by about 0.3 points of the die, not 0.75.
+       Shift runs at 10 ns, not 941 ps. Spare flops at the south end must
+       join ``clk`` chains, since the ``axi_clk`` chain takes none. The
+       chain definitions of the scan shift bench must be written again. CI
+       already takes 19.2 of its 20 minutes (runs record 33). The base
+       layers comparison checks masters and places, not the fix's cuts and
+       joins.
+     - The plan is corrected (Revision B). The fixed top also keeps its
+       netlist apart from the spares taken and the cells rewired, and CI
+       takes only the lock, design and bench checks of the new
+       configurations.
+     - sign-off of ``spantik_cpr_fix`` with the frozen netlist comparison,
+       and the CI time in the runs record
+     - open: planned, to close with runs record (revision B)
 
 Checked without a fault
 -----------------------
@@ -391,6 +468,22 @@ The review of the 1250 MHz grade's plan also recomputed the following.
   by the clock ratio gives about 2.13% of the 2.25% share, so the grade's
   power and drop are measured on its first routed layouts. The grade's top
   drops 2.13% (runs record 31).
+
+The review of revision B's plan also checked the following.
+
+- The frozen placement comparison leaves fill out, so the spare levels may
+  take fillers out and put them back. The base layers comparison of the
+  fixed top compares every cell's master and place, fill included.
+- A spare flop that no fix takes has its D tied and its output open, so it
+  is not a live point in the equivalence check.
+- Sign-off's structure check judges constant outputs and unread inputs at
+  ports, so the tied inputs and open outputs of the spare cells do not fail
+  it.
+- The lane's LEF blocks its layers over the whole outline, so the lane's
+  spares leave its abstract as it is.
+- No spare cell is banned by the kit update.
+- With about five flops more, the longest chain stays near 433 flops of
+  the 500 allowed.
 
 Planted faults
 --------------

@@ -6,12 +6,13 @@ one 4.25 GBd DP-QPSK subcarrier. The DSP carries 16 copies of it. Each copy is
 one hard block in ASAP7, built from four identical partitions (``cpr_lane``)
 and a top (``spantik_cpr``), and runs at 1.0625 GHz. The outline is
 212.92 x 142.83 um, fixed at RTL freeze (runs record 13). It stays the same
-through the kit update ECO and in the 1250 MHz grade, as do the pins and the
-memory positions. The block has no I/O cells, and its pins are metal shapes
-at its edges.
+through the kit update ECO, in the 1250 MHz grade and in revision B, as do
+the pins and the memory positions. The block has no I/O cells, and its pins
+are metal shapes at its edges.
 
 The figures below are those of the 1.0625 GHz design. The 1250 MHz grade
-differs only in its clocks, power and views (1250 MHz grade).
+differs only in its clocks, power and views (1250 MHz grade). Revision B
+differs only in two registers, its spare cells and its views (Revision B).
 
 Ports and clocks
 ----------------
@@ -157,12 +158,62 @@ block, and the integrator changes the following:
 The grade's measured power, drop and timing are recorded in the runs
 records and in the project README's table of targets and results.
 
+Revision B
+----------
+
+Revision B is the 1.0625 GHz block for tape-out. Both levels of the
+kit-update ECO layout take spare cells, and the top then takes a flag for
+dropped cycles (STATUS bit 1, DROPPED) and a new ID, 0x53430002, on spare
+cells by rewiring alone. The Spantik-CPR interface, Registers, gives both
+registers. Ports, port budgets, latencies, resets, scan ports and the power
+plan are those of the ECO level, and the block is timed and extracted with
+the updated kit.
+
+It is swapped in as follows:
+
+- The fixed top (``spantik_cpr_fix``) has the same pins, pin order, outline,
+  LEF abstract and base layers as the spare top (``spantik_cpr_spare``).
+  The spare levels keep the pins and the outline of the ECO levels, so a
+  chip floorplan made for the ECO block takes revision B as it is.
+- ``make handoff`` writes the views of revision B's top to
+  ``build/handoff/spantik_cpr_fix`` and those of the spare levels to
+  ``build/handoff/cpr_lane_spare`` and ``build/handoff/spantik_cpr_spare``,
+  with the same set of views as below. The files carry the design's own
+  names, so they replace the ECO views one for one.
+- The lane takes no fix. Revision B's top holds ``cpr_lane_spare``, whose
+  GDS is merged into the fixed top's GDS, and a chip takes the lane's views
+  from ``build/handoff/cpr_lane_spare``.
+- The fixed GDS differs from the spare top's only in metal and via layers.
+  The fixed top's hand-off holds a mask list, written by script from a
+  comparison of the two GDS files, that names the layers that differ. Those
+  are the masks to remake when a design taped out at the spare level moves to
+  revision B, and every other mask stays.
+- The hand-off of each spare level holds the list of its spare cells, each
+  with its instance name, master and place. A cluster holds 15 cells, with
+  its own tie cells. The fix stage names the spares that revision B takes,
+  and those are no longer free for a later fix.
+- The block keeps its 27 scan chains and their pins. Each chain holds a few
+  more flops, since every spare flop is stitched into a ``clk`` chain. Scan
+  patterns made for the ECO layout therefore do not fit revision B and must
+  be made again from its netlist.
+- Software tells the revisions apart by ID. It clears DROPPED by writing
+  STATUS with data bit 1 and ``s_axi_wstrb[0]`` set.
+
+The 1250 MHz grade stays at revision A. Its ID reads 0x53430001, its
+STATUS has no DROPPED bit, it holds no spare cells, and its views stay as
+described in 1250 MHz grade.
+
+The measured timing, power and IR drop of revision B's levels are in the
+project README's revision B table.
+
 Hand-off views
 --------------
 
 We hand over the same set of views for the partition and the top, once for
-the frozen database, once for the ECO database under the updated kit, and
-once for the 1250 MHz grade, which is also built on the updated kit.
+the frozen database, once for the ECO database under the updated kit, once
+for the 1250 MHz grade and once for revision B's spare levels. Revision B's
+fixed top has its own set. All but the frozen views are built on the
+updated kit.
 
 ============== =================================================
 view           contents
@@ -176,10 +227,14 @@ SDC            constraints for ``func`` and ``shift``
 pin order      the pin order that the layout was built with
 ============== =================================================
 
-The ECO views and the grade's must be timed and extracted with the updated
-kit, because both are signed off with it. ``make handoff`` writes the frozen views of each level to ``build/handoff/LEVEL``, the ECO
-views to ``build/handoff/LEVEL_eco`` and the grade's to
-``build/handoff/LEVEL_1250``, with the design's name in every file name.
+The ECO views, the grade's and revision B's must be timed and extracted with
+the updated kit, because all of them are signed off with it.
+``make handoff`` writes the frozen views of each level to
+``build/handoff/LEVEL``, the ECO views to ``build/handoff/LEVEL_eco``, the
+grade's to ``build/handoff/LEVEL_1250``, the spare levels' to
+``build/handoff/LEVEL_spare`` and the fixed top's to
+``build/handoff/spantik_cpr_fix``, with the design's name in every file
+name.
 
 Neither memory (``fakeregfile_64x64`` and ``fakeram7_256x32``) has a layout.
 The GDS holds empty cells in their place, and DRC and LVS take them as black

@@ -5,6 +5,10 @@ This is what the ports and registers of ``spantik_cpr`` and ``cpr_lane`` show.
 The function behind them is in the Spantik-CPR specification. P is
 ``LANE_POSITIONS`` (2), and the widths below are given for any P.
 
+Revision B differs from revision A only in the ID and STATUS registers
+(Registers). The ports, their timing and the partition are the same in both.
+The 1250 MHz grade is revision A.
+
 Top ports
 ---------
 
@@ -125,28 +129,30 @@ read-only register or bit completes with OKAY and changes nothing.
 Registers
 ---------
 
-======== =============== ==== ========== ==================================================
-offset   name            type reset      fields
-======== =============== ==== ========== ==================================================
-0x000    ID              RO   0x53430001 block identifier
-0x004    CONTROL         RW   0x00000003 [0] RUN, [1] ADAPT
-0x008    STATUS          RO   0x00000000 [0] STOPPED
-0x00C    STEP            RW   0x00000006 [3:0] update step size
-0x010    DECISION_LEVEL  RW   0x0000005A [6:0] decision level L
-0x020    TAP_XX          RW   0x00000400 [11:0] real, [27:16] imaginary part of hxx
-0x024    TAP_XY          RW   0x00000000 hxy, fields as TAP_XX
-0x028    TAP_YX          RW   0x00000000 hyx
-0x02C    TAP_YY          RW   0x00000400 hyy
-0x030    PHASE_X         RO   0x00000000 [11:0] phase state phi of X
-0x034    PHASE_Y         RO   0x00000000 [11:0] phase state phi of Y
-0x040    TAKEN_COUNT     RO   0x00000000 taken cycles, wraps at 2^32
-0x044    DROP_COUNT      RO   0x00000000 cycles with eq_valid high that were not taken
-                                         while the core was out of reset, wraps at 2^32
-0x1000   ATAN_X          RW              256 words, arctangent table of X
-0x1400   ATAN_Y          RW              256 words, arctangent table of Y
-0x1800   ROT_X           RW              256 words, rotation table of X
-0x1C00   ROT_Y           RW              256 words, rotation table of Y
-======== =============== ==== ========== ==================================================
+======== =============== ===== ======= ========== ==================================================
+offset   name            rev   type    reset      fields
+======== =============== ===== ======= ========== ==================================================
+0x000    ID              A     RO      0x53430001 block identifier
+0x000    ID              B     RO      0x53430002 block identifier
+0x004    CONTROL         A, B  RW      0x00000003 [0] RUN, [1] ADAPT
+0x008    STATUS          A     RO      0x00000000 [0] STOPPED
+0x008    STATUS          B     RO, W1C 0x00000000 [0] STOPPED (RO), [1] DROPPED (W1C)
+0x00C    STEP            A, B  RW      0x00000006 [3:0] update step size
+0x010    DECISION_LEVEL  A, B  RW      0x0000005A [6:0] decision level L
+0x020    TAP_XX          A, B  RW      0x00000400 [11:0] real, [27:16] imaginary part of hxx
+0x024    TAP_XY          A, B  RW      0x00000000 hxy, fields as TAP_XX
+0x028    TAP_YX          A, B  RW      0x00000000 hyx
+0x02C    TAP_YY          A, B  RW      0x00000400 hyy
+0x030    PHASE_X         A, B  RO      0x00000000 [11:0] phase state phi of X
+0x034    PHASE_Y         A, B  RO      0x00000000 [11:0] phase state phi of Y
+0x040    TAKEN_COUNT     A, B  RO      0x00000000 taken cycles, wraps at 2^32
+0x044    DROP_COUNT      A, B  RO      0x00000000 cycles with eq_valid high that were not taken
+                                                  while the core was out of reset, wraps at 2^32
+0x1000   ATAN_X          A, B  RW                 256 words, arctangent table of X
+0x1400   ATAN_Y          A, B  RW                 256 words, arctangent table of Y
+0x1800   ROT_X           A, B  RW                 256 words, rotation table of X
+0x1C00   ROT_Y           A, B  RW                 256 words, rotation table of Y
+======== =============== ===== ======= ========== ==================================================
 
 Unlisted bits read as 0. Tap registers read the active taps at any time (accumulator bits
 [23:12]): bits [11:0] hold the real part and [15:12] its sign, bits [27:16]
@@ -154,6 +160,43 @@ the imaginary part and [31:28] its sign. A tap write takes bits [11:0] and
 [27:16]. The phase registers read
 the state at the time of the read. A tap write while STOPPED is high loads the
 accumulator with {tap, 12'b0}. Table words read back exactly as written.
+
+DROPPED in revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+DROPPED tells software that at least one cycle was refused since it last
+cleared the flag. At every clk edge its next value is given by the first
+row of this table that applies:
+
+===== ============================================================ ===========
+order condition at the edge                                        DROPPED
+===== ============================================================ ===========
+1     the core is in reset                                         0
+2     DROP_COUNT counts at this edge                               1
+3     the core performs a write to STATUS with ``s_axi_wstrb[0]``  0
+      high and ``s_axi_wdata[1]`` high
+4     anything else                                                unchanged
+===== ============================================================ ===========
+
+DROPPED therefore reads 1 exactly when DROP_COUNT has counted at an edge
+since the later of the last core reset and the last clearing write, a count
+at the clearing edge included. The rules imply the following cases:
+
+- A write to STATUS with ``s_axi_wstrb[0]`` low, or with data bit 1 low,
+  leaves DROPPED as it is. The other strobes and data bits of a write to
+  STATUS are ignored.
+- A write to STATUS never changes STOPPED and completes with OKAY, in
+  revision A as well.
+- A count of DROP_COUNT and a clearing write at the same edge leave
+  DROPPED set.
+- An AXI reset alone leaves DROPPED as it is. A clearing write that the
+  slave had accepted in full when its reset took effect is still performed
+  in the core, and it clears DROPPED although its response is discarded.
+- A clearing write held across a core reset is performed on the reset
+  register file after the core leaves reset, and clears DROPPED if a count
+  came in between.
+- A read of STATUS returns DROPPED as it stood before the edge at which the
+  core performs the read. A count at that edge shows in the next read.
 
 Requests that meet
 ------------------
@@ -190,4 +233,8 @@ written while running              write is accepted; write them while stopped
 AXI reset with a core access       the access completes in the core; its response
                                    is discarded and the readys wait for it
 delay-line read and write          never the same address (19 apart)
+DROP_COUNT count and a clearing    DROPPED stays set (revision B)
+STATUS write at one edge
+DROP_COUNT count and a STATUS      the read returns DROPPED as it was before
+read at one edge                   that edge (revision B)
 ================================== ==================================================

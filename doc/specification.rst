@@ -19,7 +19,12 @@ P = 2.
 
 A 1250 MHz grade of the same RTL, with the same pins and outline, runs the
 core clock at 800 ps and is built on the updated kit (Clocks, Sizes and
-margins).
+margins). The grade stays at revision A.
+
+Revision B is the tape-out version of the 1.0625 GHz block. It adds spare
+cells to the kit-update ECO databases of both levels and takes one register
+change, a sticky flag for dropped cycles, into the top by changing metal and
+vias alone (Revision B).
 
 The ports and registers are in the interface specification. This document
 gives the function, the pipeline, clocks and resets, scan, floorplan and power.
@@ -481,9 +486,10 @@ cells and tables fill its column to the same 56%. The top's utilization as
 sign-off counts it includes the four partitions as macros, so it is much
 higher and is not held to 56% (see Sizes and margins). The outline is fixed at
 RTL freeze from the routed area of the first full pass and does not change
-after that, in the ECO either. The 1250 MHz grade keeps this outline and every
-place in it, and departs from the 56% with a bound of 60% (Sizes and margins,
-1250 MHz grade).
+after that, in the ECO or in revision B either. The 1250 MHz grade keeps
+this outline and every place in it, and departs from the 56% with a bound of
+60% (Sizes and margins, 1250 MHz grade). Revision B's spare cells add a
+little to each level's utilization (Revision B, Spare cells).
 
 Power and IR drop
 -----------------
@@ -722,7 +728,9 @@ top's trial holds the lane's real ECO.
 The 1250 MHz grade replaces the 1.0625 GHz block in a product with 5 GBd
 subcarriers. It is built from the frozen RTL with P = 2, so the update loop
 of 36 cycles, the port latency of 32 cycles and the throughput of 8 symbols
-per polarization per cycle are unchanged. Its sign-off configurations are
+per polarization per cycle are unchanged. The grade stays at revision A. Its
+ID reads 0x53430001, STATUS has no DROPPED bit, and it holds no spare cells
+(Revision B). Its sign-off configurations are
 ``cpr_lane_1250`` and ``spantik_cpr_1250``. Every target of the 1.0625 GHz
 design holds for it except the clocks (Clocks of the 1250 MHz grade) and
 the partition utilization.
@@ -806,7 +814,9 @@ The RTL is frozen with the first full pass, whose outline the floorplan
 scripts now hold (Sizes and margins, Outline). A later change of the RTL
 needs a reason from a report, a review or a failing test, and the run
 records name it. The kit update is taken by ECO on the frozen databases.
-The 1250 MHz grade is built from the same frozen RTL.
+The 1250 MHz grade is built from the same frozen RTL and stays at
+revision A. Revision B changes the RTL only through a patch applied to a
+copy (Revision B).
 
 Kit-update ECO
 --------------
@@ -839,6 +849,176 @@ standard-cell instances may change besides the replacements. The ECO
 databases are signed off under the updated kit. Their sign-off compares the
 netlist with the frozen one, and keeps ports, cells, connections and the
 clock tree as they were.
+
+Revision B
+----------
+
+Revision A is the released design: the frozen RTL, its layouts at
+1.0625 GHz and their kit-update ECO databases. Revision B makes those
+databases ready for tape-out with spare cells, and then takes one register
+change into the top as a metal-only ECO. The 1250 MHz grade stays at
+revision A.
+
+Register change
+~~~~~~~~~~~~~~~
+
+Software that wants to know whether the block ever refused a cycle has to
+keep and compare the 32-bit DROP_COUNT. Revision B gives it a flag that it
+can read and clear instead:
+
+- STATUS bit 1 is DROPPED, read-write-one-to-clear. It is set at the edge at
+  which DROP_COUNT counts and stays set until a write to STATUS with
+  ``s_axi_wstrb[0]`` set and data bit 1 high. A set and a clear at the same
+  edge leave it set. A core reset clears it, and an AXI reset alone keeps
+  it.
+- STATUS bit 0 (STOPPED) stays read-only, and a write to STATUS completes
+  with OKAY.
+- ID reads 0x53430002 in revision B and 0x53430001 in revision A.
+
+The interface specification, Registers, gives the exact rules. Nothing else
+changes: ports, pipeline, latency, timing budgets and the partitions are
+those of revision A.
+
+The frozen RTL, testbench and flow scripts stay as they are, so that make
+rebuilds every released database. Revision B's changes to the RTL and the
+testbench are a patch in ``eco/`` that make applies to a copy in
+``build/revision_b``. The fixed top has its own design description
+(``designs/spantik_cpr_fix.json``) that names the copies, and the locked
+testbench is never edited. Revision B's bench adds tests of DROPPED (set,
+hold, clear, set and clear at one edge, strobe low, data bit low, core
+reset, AXI reset) and of ID.
+
+Levels
+~~~~~~
+
+Revision B is built as three ECO levels, each with its own sign-off
+configuration. All three include the base levels' locked limits and the
+updated kit, with ``clk`` at 941 ps in ``func`` and both clocks at 10 ns in
+``shift``.
+
+===================== ===================== ================================= ===========================
+level                 start database        change                            unchanged from the start
+===================== ===================== ================================= ===========================
+``cpr_lane_spare``    ``cpr_lane_eco``      spare clusters in free sites,     placement, ports, pins,
+                                            their tie nets and scan links,    outline
+                                            hold buffers, fill
+``spantik_cpr_spare`` ``spantik_cpr_eco``   the same, holding the spare lane  placement, ports, pins,
+                                                                              outline
+``spantik_cpr_fix``   ``spantik_cpr_spare`` revision B on spare cells, by     base layers, ports, pins,
+                                            rewiring alone                    outline, and the netlist
+                                                                              apart from the spares taken
+                                                                              and the cells rewired
+===================== ===================== ================================= ===========================
+
+The lane takes no fix, so the fixed top holds ``cpr_lane_spare``. The
+spare levels take the frozen synthesis netlist, since spare cells change no
+function. ``spantik_cpr_fix`` takes revision B's own synthesis, so that its
+sign-off proves the fixed netlist against that netlist and against revision
+B's RTL.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in clusters. A cluster holds 15 LVT cells, none of
+which the kit update bans, with widths from the kit's LEF:
+
+============ ===== ==========
+cell         count width (um)
+============ ===== ==========
+INVx2        2     0.216
+BUFx2        2     0.270
+NAND2x1      2     0.324
+NOR2x1       2     0.324
+AOI22x1      1     0.540
+OAI22x1      1     0.540
+AO22x1       1     0.486
+XOR2x1       1     0.648
+SDFHx1       1     1.350
+TIEHIx1      1     0.162
+TIELOx1      1     0.162
+============ ===== ==========
+
+The cluster takes 6.156 um of row. At the row height of 0.27 um that is
+1.66 um² of cell area.
+
+The lane's 16 clusters stand on a 4 x 4 grid over the 68.256 x 66.420 um
+lane, clear of the register file and its 2 um halo. The grid cell is
+17.06 x 16.61 um, so no cell is more than about 12 um (half the cell's
+diagonal) from a cluster. The clusters take 26.6 um², 0.59 points of the
+lane's 4,534 um², which moves routed utilization from 56.2% to about
+56.8%. That stays inside the floorplan check's bound of 56 +/- 1% and
+leaves about 9 um² for hold buffers. Twenty clusters would reach 56.9% and
+leave about 3 um².
+
+The top's clusters stand on grids of at most 17 um over the column and the
+west and east port strips (Sizes and margins, Outline). The column
+(64.44 x 142.83 um) takes 4 x 9 of them in cells of 16.11 x 15.87 um, so
+every cell in it is within 11.3 um of a cluster. Each strip (6.0 um wide)
+takes a file of 7 at a 20.4 um pitch, within 10.6 um. A grid point that
+falls on a table memory or its halo moves sideways to the nearer edge of the
+blocked box, 2 um clear, and none stands in the channel, which is kept for
+repeaters. Four more stand 4 um off the centre of the register file
+(``u_registers``) on the diagonals, so eight lie within 15 um of that
+centre, because the planned patch needs about 25 gates, about 12 of them
+NOR-type, next to it. Eight clusters hold 16 NOR2x1 and 16 NAND2x1. The 54
+clusters take 89.8 um², 0.73 points of the 12,277 um² outside the lanes and
+0.3 points of the die.
+
+Clusters go into free sites after the fillers are removed, and no start cell
+moves. Gate inputs are tied to the cluster's own TIEHIx1 and TIELOx1, and
+outputs are left open. The fill is then put back.
+
+Each spare flop is stitched into a ``clk`` chain between two neighbours on
+one clock leaf, and takes that leaf, with its D tied. It is therefore
+clocked, constrained and tested by scan, and a fix that takes it needs only
+a new D. By the register file those neighbours are ungated, so a flop taken
+there is clocked every cycle. The ``axi_clk`` chain takes no spare, so
+spare flops at the south end of the column also join ``clk`` chains. A lane
+chain grows by about four flops and a top chain by about five, which keeps
+every chain at 500 flops or fewer. The chain definitions for the scan shift
+bench are written again.
+
+A new scan link between neighbouring flops, with no logic between them, is
+the hold failure that this design has already met (runs record 17). After
+stitching, hold is therefore repaired in ``func`` and ``shift`` by inserting
+buffers only, with every start cell locked.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The rewiring is written by hand from the spare top's netlist and revision
+B's RTL, as a list of changes in ``eco/revision_b_fix.tcl``. It takes spare
+cells for:
+
+- the DROPPED flop, on a spare SDFHx1. That flop has QN only, so the flag
+  may be stored inverted.
+- the gates of its set, its clear and its core reset.
+- the STATUS bit 1 read path.
+- the two ID bits that change (bits 0 and 1).
+
+A scripted stage names each spare that it takes and each net that it cuts
+and joins, and stops on any name that it does not find. It routes the
+changed nets alone on the level's layers. Every cell and filler keeps its
+master, name and place, so only metal and via layers change. A short path
+into the new flop is held with spare buffers. Setup and hold must be met at
+both corners in both modes after extraction. A script compares the fixed
+GDS with the spare top's and lists the layers that differ, which are the
+masks to remake, for the hand-off.
+
+Budgets of revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+- The figures in Spare cells are plan figures, derived from the cell
+  widths and the floorplan.
+- The spares add leakage and a few clock pins, and the fix a few gates, to
+  the power and the IR drop. Both are measured at each new level.
+- CI already takes 19.2 of its 20 minutes (runs record 33), so it runs only
+  the lock, design and bench checks of the new configurations. Mutants,
+  coverage and the layouts run in ``make signoff``, and mutants and coverage
+  are judged on ``spantik_cpr_fix``.
+
+The measured utilization, chain lengths, timing, power and IR drop of the
+three levels are in the project README's revision B table.
 
 Integration assumptions
 -----------------------
