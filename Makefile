@@ -471,7 +471,19 @@ drc-review:
 	  python3 scripts/drc_windows.py --all $(addprefix build/drc_review/$(level)_s,$(DRC_SEEDS_$(level))) &&) true
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
-  doc/images/spantik_cpr_$(GRADE)_routed.png
+  doc/images/spantik_cpr_$(GRADE)_routed.png doc/images/$(FIX_LEVEL)_routed.png \
+  doc/images/cpr_lane_spare_spares.png doc/images/$(FIX_LEVEL)_spares.png
+
+# Revision B's spare clusters over the macros, those that the fix takes in
+# red.
+doc/images/cpr_lane_spare_spares.png: build/cpr_lane_spare/6_final.def build/cpr_lane_spare/spare_cells.txt scripts/spare_map.py
+	python3 scripts/spare_map.py --def $< --spares build/cpr_lane_spare/spare_cells.txt \
+	  --lef $(PLATFORM)/lef/fakeregfile_64x64.lef --scale 6 --out $@
+
+doc/images/$(FIX_LEVEL)_spares.png: build/$(FIX_LEVEL)/6_final.def build/$(FIX_LEVEL)/spare_cells.txt eco/revision_b_fix.tcl \
+  scripts/spare_map.py build/cpr_lane_spare/views/cpr_lane.lef
+	python3 scripts/spare_map.py --def $< --spares build/$(FIX_LEVEL)/spare_cells.txt --lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+	  --lef build/cpr_lane_spare/views/cpr_lane.lef --taken eco/revision_b_fix.tcl --out $@
 
 # The ECO trial of both levels, with our checks and the sign-off command.
 # The top's trial reads the lane's ECO, so the lane's sign-off runs first.
