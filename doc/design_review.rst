@@ -394,8 +394,9 @@ Findings
        plain grid does not place there.
      - 50 clusters on grids of at most 17 um over the column (4 x 9) and
        the port strips (7 each), none in the channel, and four more around
-       the centre of the register file, so eight lie within 15 um of it and
-       take ungated leaves (Revision B, Spare cells).
+       the centre of the register file. Those within 15 um of that centre
+       take ungated leaves, and the others move toward their farthest cells
+       until the reach is smallest (Revision B, Spare cells).
      - the reach script ``scripts/spare_reach.tcl`` on the routed spare
        top, which must also be seen to fail on a layout with one cluster
        removed, and the fix stage's list of the spares taken

@@ -950,19 +950,27 @@ lane's 4,534 um², which moves routed utilization from 56.2% to about
 leaves about 9 um² for hold buffers. Twenty clusters would reach 56.9% and
 leave about 3 um².
 
-The top's clusters stand on grids of at most 17 um over the column and the
+The top's clusters start on grids of at most 17 um over the column and the
 west and east port strips (Sizes and margins, Outline). The column
-(64.44 x 142.83 um) takes 4 x 9 of them in cells of 16.11 x 15.87 um, so
-every cell in it is within 11.3 um of a cluster. Each strip (6.0 um wide)
-takes a file of 7 at a 20.4 um pitch, within 10.6 um. A grid point that
-falls on a table memory or its halo moves sideways to the nearer edge of the
-blocked box, 2 um clear, and none stands in the channel, which is kept for
-repeaters. Four more stand 4 um off the centre of the register file
-(``u_registers``) on the diagonals, so eight lie within 15 um of that
-centre, because the planned patch needs about 25 gates, about 12 of them
-NOR-type, next to it. Eight clusters hold 16 NOR2x1 and 16 NAND2x1. The 54
-clusters take 89.8 um², 0.73 points of the 12,277 um² outside the lanes and
-0.3 points of the die.
+(64.44 x 142.83 um) takes 4 x 9 of them in cells of 16.11 x 15.87 um, within
+11.3 um of every point, and each strip (6.0 um wide) a file of 7 at a
+20.4 um pitch, within 10.6 um. A grid point that falls on a table memory or
+its halo moves to the nearest edge of the blocked box, 2 um clear, and none
+stands in the channel, which is kept for repeaters. Four more stand 4 um off
+the centre of the register file (``u_registers``) on the diagonals, because
+the planned patch needs about 25 gates, about 12 of them NOR-type, next to
+it. The clusters within 15 um of that centre (seven) hold 14 NOR2x1 and
+14 NAND2x1 and take ungated clock leaves. The 54 clusters take 89.8 um²,
+0.73 points of the 12,277 um² outside the lanes and 0.3 points of the die.
+
+A grid alone leaves the cells between clusters that legalization pushes
+apart, and those beside the memories, just over 12 um away (12.1 um in the
+lane and 14.6 um at the top in the first pass). So each cluster away from
+the register file then moves toward the farthest cell that it serves, in 40
+shrinking steps on a 1 um raster of the cells, and the places with the
+smallest largest distance are kept. The channel's repeaters are left out,
+since no cluster may stand among them. The measured reach is in the
+README's revision B table.
 
 Clusters go into free sites after the fillers are removed, and no start cell
 moves. Gate inputs are tied to the cluster's own TIEHIx1 and TIELOx1, and

@@ -16,7 +16,42 @@ gds = "build/spantik_cpr_fix/6_final.gds"
 [frozen]
 start = "build/spantik_cpr_spare/6_final.def"
 keep = ["base_layers", "netlist", "ports", "pins", "outline"]
-reason = "revision B is a metal-only change of the spare top"
+reason = "revision B is a metal-only change of the spare top: the spares that eco/revision_b_fix.tcl takes leave their tie nets for its gates, and the two read-data flops of bits 0 and 1 take their D from those gates"
+except = [
+  # core start and access kind
+  "spare_c13_inv1",
+  "spare_c09_nor0",
+  "spare_c09_nand0",
+  "spare_c50_inv1",
+  "spare_c51_nor1",
+  "spare_c51_nor0",
+  # word 0 or 2 from the held address
+  "spare_c52_nand0",
+  "spare_c52_nand1",
+  "spare_c17_nand0",
+  "spare_c17_nand1",
+  "spare_c50_nand0",
+  "spare_c52_nor0",
+  "spare_c17_nor0",
+  "spare_c50_nand1",
+  "spare_c50_nor0",
+  "spare_c50_inv0",
+  "spare_c51_nand0",
+  # read data bits 0 and 1, and the flops whose D they replace
+  "spare_c14_ao22",
+  "spare_c50_ao22",
+  "spare_c51_ao22",
+  "u_registers.register_read_data[0]$_DFFE_PP_", "u_registers.register_read_data[1]$_DFFE_PP_",
+  # DROPPED: its flop, set, clear and reset
+  "spare_c13_inv0",
+  "spare_c13_nor0",
+  "spare_c13_nor1",
+  "spare_c13_ao22",
+  "spare_c13_nand0",
+  "spare_c13_nand1",
+  "spare_c13_aoi22",
+  "spare_c13_dff",
+]
 
 # CLOCK-GATE BENCH
 # Revision B's copy of the bench that checks when the gated clocks pulse.
