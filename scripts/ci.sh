@@ -31,6 +31,30 @@ skip() {
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step cases-current scripts/check_cases.sh
 
+# UPDATED KIT
+# Built from the installed kit first, since the kit-update, spare and fix
+# configurations read it.
+step kit-update make build/kit_update/banned.txt
+
+# REVISION B
+# The patch is applied to a copy of the RTL and bench, and both spare levels
+# and the fixed top are read with their lock, design and bench checks. Their
+# layouts, mutants and coverage run in make signoff. These steps run beside
+# the rest, with four jobs, and their log follows at the end.
+revision_b() {
+    failed=()
+    step lane-spare-function signoff run signoff/cpr_lane_spare.toml -j 4 --only lock,design,bench --out "$out/lane-spare-function"
+    step top-spare-function signoff run signoff/spantik_cpr_spare.toml -j 4 --only lock,design,bench --out "$out/top-spare-function"
+    if step revision-b make revision-b; then
+        step top-fix-function signoff run signoff/spantik_cpr_fix.toml -j 4 --only lock,design,bench --out "$out/top-fix-function"
+    else
+        skip top-fix-function revision-b
+    fi
+    ((${#failed[@]} == 0))
+}
+revision_b > "$out/revision_b_steps.log" 2>&1 &
+revision_b_pid=$!
+
 # FUNCTION
 step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/lane-function"
 step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/top-function"
@@ -61,26 +85,12 @@ else
 fi
 
 # KIT UPDATE
-# The updated kit is built from the installed one, and the ECO and ECO trial
-# configurations are read with their design check, and held to the locked
-# limits where the lock is at hand.
-step kit-update make build/kit_update/banned.txt
+# The ECO and ECO trial configurations are read with their design check, and
+# held to the locked limits where the lock is at hand.
 step lane-eco-lock signoff run signoff/cpr_lane_eco.toml --only lock,design --out "$out/lane-eco-lock"
 step top-eco-lock signoff run signoff/spantik_cpr_eco.toml --only lock,design --out "$out/top-eco-lock"
 step lane-trial-lock signoff run signoff/cpr_lane_trial.toml --only lock,design --out "$out/lane-trial-lock"
 step top-trial-lock signoff run signoff/spantik_cpr_trial.toml --only lock,design --out "$out/top-trial-lock"
-
-# REVISION B
-# The patch is applied to a copy of the RTL and bench, and both spare levels
-# and the fixed top are read with their lock, design and bench checks. Their
-# layouts, mutants and coverage run in make signoff.
-step lane-spare-function signoff run signoff/cpr_lane_spare.toml -j "$jobs" --only lock,design,bench --out "$out/lane-spare-function"
-step top-spare-function signoff run signoff/spantik_cpr_spare.toml -j "$jobs" --only lock,design,bench --out "$out/top-spare-function"
-if step revision-b make revision-b; then
-    step top-fix-function signoff run signoff/spantik_cpr_fix.toml -j "$jobs" --only lock,design,bench --out "$out/top-fix-function"
-else
-    skip top-fix-function revision-b
-fi
 
 # 1250 MHZ GRADE
 # The grade's configurations are read with their design check. Both levels
@@ -105,6 +115,13 @@ if step top-1250-flow make spantik_cpr_1250-place; then
 else
     skip top-1250-early top-1250-flow
     skip top-1250-floorplan top-1250-flow
+fi
+
+wait "$revision_b_pid"
+revision_b_status=$?
+cat "$out/revision_b_steps.log"
+if ((revision_b_status != 0)); then
+    failed+=("revision-b-steps")
 fi
 
 if ((${#failed[@]})); then
