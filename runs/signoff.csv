@@ -45,6 +45,21 @@ cpr_lane_eco,setup_slack_ns,0.057997
 cpr_lane_eco,synth_cells,13818
 cpr_lane_eco,timed_endpoints,8429
 cpr_lane_eco,wire_length_um,75346.4
+cpr_lane_spare,bench_port_latency_cycles,32
+cpr_lane_spare,bench_symbols_per_cycle,8
+cpr_lane_spare,bench_update_loop_cycles,35
+cpr_lane_spare,cell_area_um2,2317.18
+cpr_lane_spare,core_area_um2,4533.56
+cpr_lane_spare,die_area_um2,4533.56
+cpr_lane_spare,excepted_endpoints,0
+cpr_lane_spare,exceptions,1
+cpr_lane_spare,hold_slack_ns,0.009275
+cpr_lane_spare,period_ns,0.941
+cpr_lane_spare,power_mw,12.6242
+cpr_lane_spare,setup_slack_ns,0.058765
+cpr_lane_spare,synth_cells,13818
+cpr_lane_spare,timed_endpoints,8477
+cpr_lane_spare,wire_length_um,75611.5
 cpr_lane_trial,bench_port_latency_cycles,32
 cpr_lane_trial,bench_symbols_per_cycle,8
 cpr_lane_trial,bench_update_loop_cycles,35
@@ -110,6 +125,38 @@ spantik_cpr_eco,setup_slack_ns,0.055058
 spantik_cpr_eco,synth_cells,17684
 spantik_cpr_eco,timed_endpoints,24981
 spantik_cpr_eco,wire_length_um,256384
+spantik_cpr_fix,bench_port_latency_cycles,32
+spantik_cpr_fix,bench_symbols_per_cycle,8
+spantik_cpr_fix,bench_update_loop_cycles,35
+spantik_cpr_fix,cell_area_um2,3826.35
+spantik_cpr_fix,core_area_um2,30411.6
+spantik_cpr_fix,die_area_um2,30411.6
+spantik_cpr_fix,excepted_endpoints,8
+spantik_cpr_fix,exceptions,5
+spantik_cpr_fix,hold_slack_ns,0.006148
+spantik_cpr_fix,max_delays_ns,0.941
+spantik_cpr_fix,period_ns,0.941
+spantik_cpr_fix,power_mw,81.2075
+spantik_cpr_fix,setup_slack_ns,0.055062
+spantik_cpr_fix,synth_cells,17717
+spantik_cpr_fix,timed_endpoints,25145
+spantik_cpr_fix,wire_length_um,257848
+spantik_cpr_spare,bench_port_latency_cycles,32
+spantik_cpr_spare,bench_symbols_per_cycle,8
+spantik_cpr_spare,bench_update_loop_cycles,35
+spantik_cpr_spare,cell_area_um2,3826.35
+spantik_cpr_spare,core_area_um2,30411.6
+spantik_cpr_spare,die_area_um2,30411.6
+spantik_cpr_spare,excepted_endpoints,8
+spantik_cpr_spare,exceptions,5
+spantik_cpr_spare,hold_slack_ns,0.00615
+spantik_cpr_spare,max_delays_ns,0.941
+spantik_cpr_spare,period_ns,0.941
+spantik_cpr_spare,power_mw,81.2058
+spantik_cpr_spare,setup_slack_ns,0.055062
+spantik_cpr_spare,synth_cells,17684
+spantik_cpr_spare,timed_endpoints,25143
+spantik_cpr_spare,wire_length_um,257497
 spantik_cpr_trial,bench_port_latency_cycles,32
 spantik_cpr_trial,bench_symbols_per_cycle,8
 spantik_cpr_trial,bench_update_loop_cycles,35
