@@ -113,3 +113,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 34_replaced_machine_release,all,CI from a fresh clone,not run,not run,not run,not run,not run,not recorded,b615d14
 34_replaced_machine_release,cpr_lane_trial,sign-off,40.5,0,12.6,0,0,2314.4,576bd9f
 34_replaced_machine_release,spantik_cpr_trial,sign-off,55.1,0,10.0,0,0,3779.6,576bd9f
+35_revision_b,cpr_lane_spare,spares on a grid (reach 12.11 um),51.4,0,9.6,0,0,2317.2,c4dd4c4
+35_revision_b,spantik_cpr_spare,spares on a grid (reach 14.55 um),45.2,0,5.8,0,0,3826.3,c4dd4c4
+35_revision_b,cpr_lane_spare,spares moved to their reach (10.70 um),51.7,0,9.4,0,0,2317.2,9f03c26
+35_revision_b,spantik_cpr_spare,spares moved to their reach (10.81 um),44.5,0,5.8,0,0,3826.3,9f03c26
+35_revision_b,spantik_cpr_fix,metal-only fix,44.5,0,5.8,0,0,3826.3,9f03c26
+35_revision_b,cpr_lane_spare,sign-off,58.8,0,9.3,0,0,2317.2,fd6dd7a
+35_revision_b,spantik_cpr_spare,sign-off,55.1,0,6.2,0,0,3826.3,fd6dd7a
+35_revision_b,spantik_cpr_fix,sign-off,55.1,0,6.1,0,0,3826.3,9e05391
+35_revision_b,all,CI from a fresh clone (38.5 min beside sign-off),not run,not run,not run,not run,not run,not recorded,cca5799
