@@ -171,8 +171,10 @@ the updated kit.
 
 It is swapped in as follows:
 
-- The fixed top (``spantik_cpr_fix``) has the same pins, pin order, outline,
-  LEF abstract and base layers as the spare top (``spantik_cpr_spare``).
+- The fixed top (``spantik_cpr_fix``) has the same pins, pin order, outline
+  and base layers as the spare top (``spantik_cpr_spare``). Its LEF
+  abstract differs only in the routing obstructions over the rewired nets,
+  since the top's abstract follows its wires.
   The spare levels keep the pins and the outline of the ECO levels, so a
   chip floorplan made for the ECO block takes revision B as it is.
 - ``make handoff`` writes the views of revision B's top to
@@ -187,9 +189,14 @@ It is swapped in as follows:
   The fixed top's hand-off holds a mask list, written by script from a
   comparison of the two GDS files, that names the layers that differ. Those
   are the masks to remake when a design taped out at the spare level moves to
-  revision B, and every other mask stays.
-- The hand-off of each spare level holds the list of its spare cells, each
-  with its instance name, master and place. A cluster holds 15 cells, with
+  revision B, and every other mask stays. In runs record 35 they are M2 to
+  M7 and V1 to V6 (``masks.txt``).
+- The spare lane's abstract differs from the ECO lane's only in the Vt
+  implant obstruction shapes over its spare cells. Its routing layers and
+  pins are those of the ECO lane.
+- The hand-off of each spare level, and of the fixed top, holds the list of
+  its spare cells (``spare_cells.txt``), each with its instance name,
+  master and place. A cluster holds 15 cells, with
   its own tie cells. The fix stage names the spares that revision B takes,
   and those are no longer free for a later fix.
 - The block keeps its 27 scan chains and their pins. Each chain holds a few
