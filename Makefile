@@ -433,8 +433,9 @@ signoff:
 equiv: cpr_lane-equiv spantik_cpr-equiv
 
 # RELEASED LAYOUTS
-# Revision B leaves the released levels as they were: their routed DEFs must
-# keep the SHA-256 sums of runs record 34. A missing DEF fails.
+# Every released level rebuilds to the same routed DEF: the frozen, ECO and
+# grade levels with the SHA-256 sums of runs record 34, revision B's with
+# those of runs record 35. A missing DEF fails.
 RELEASED_SUMS ?= runs/released_defs.sha256
 
 check-released:

@@ -358,7 +358,9 @@ Findings
      - sign-off's lock check, the released levels rebuilt by make with
        their routed DEFs' checksums equal to those recorded in runs record
        34, and the lock, design and bench checks of ``spantik_cpr_fix``
-     - open: planned, to close with runs record (revision B)
+     - closed: lock check LOCK PASS, the six released DEFs rebuilt with
+       the sums of record 34 and the fixed top's lock, design and bench
+       passing in the release run of runs record 35
    * - B2
      - serious
      - Every spare flop splits a chain into two new scan links between
@@ -374,7 +376,10 @@ Findings
      - sign-off of ``cpr_lane_spare`` and ``spantik_cpr_spare``, with hold
        met in both modes at the fast corner and the frozen placement
        comparison passing
-     - open: planned, to close with runs record (revision B)
+     - closed: both spare levels sign off with hold met in both modes at
+       the fast corner (+9.3 ps lane, +6.2 ps top) and frozen placement
+       passing, with no hold buffer needed; the new scan links hold +10.9
+       and +12.6 ps (runs record 35)
    * - B3
      - moderate
      - Twenty clusters in the lane (33 um²) take its routed utilization to
@@ -383,7 +388,8 @@ Findings
      - Sixteen clusters on a 4 x 4 grid, about 27 um² and 56.8%. The bound
        is not widened (Revision B, Spare cells).
      - the floorplan check on the routed DEF of ``cpr_lane_spare``
-     - open: planned, to close with runs record (revision B)
+     - closed: the spare lane routes at 56.8% and passes the floorplan
+       check (runs record 35)
    * - B4
      - moderate
      - Thirty-four clusters at the top, spread over the 12,300 um² outside
@@ -400,7 +406,10 @@ Findings
      - the reach script ``scripts/spare_reach.tcl`` on the routed spare
        top, which must also be seen to fail on a layout with one cluster
        removed, and the fix stage's list of the spares taken
-     - open: planned, to close with runs record (revision B)
+     - closed: 54 clusters, reach 10.81 um, seven within 15 um of the
+       register file's centre, and the fix takes 28 spares from seven
+       clusters; the reach script failed on layouts with a cluster
+       removed (runs record 35)
    * - B5
      - minor
      - Smaller errors of the plan. A cluster holds 15 cells, not 14. The
@@ -417,7 +426,9 @@ Findings
        configurations.
      - sign-off of ``spantik_cpr_fix`` with the frozen netlist comparison,
        and the CI time in the runs record
-     - open: planned, to close with runs record (revision B)
+     - closed: the fixed top's frozen netlist check passes with its 30
+       listed changes, and failed without the list; CI time in runs
+       record 35
 
 Checked without a fault
 -----------------------

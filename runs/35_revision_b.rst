@@ -158,6 +158,47 @@ CI from a fresh clone of cca5799 with an empty HOME and four jobs passed in
 function steps took about 14 minutes of it in sequence (the fixed top's
 bench 9 minutes), so from commit 738f532 they run beside the other steps.
 
+Release run
+-----------
+
+``make signoff RELEASE=1`` then ran at commit 7e2f205 in a fresh clone with
+an empty build folder, in 123 minutes (CI from a fresh clone beside it for
+its first 28 minutes)::
+
+  SIGNOFF PASS cpr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS spantik_cpr: 31 passed; not applicable: frozen, antenna, rebuilt
+  checks: passed
+  SIGNOFF PASS cpr_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS spantik_cpr_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  checks: passed
+  SIGNOFF PASS cpr_lane_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS spantik_cpr_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  checks: passed
+  SIGNOFF PASS cpr_lane_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS spantik_cpr_spare: 31 passed; not applicable: antenna, rebuilt, faults
+  checks: passed
+  SIGNOFF PASS spantik_cpr_fix: 31 passed; not applicable: antenna, rebuilt, faults
+  checks: passed
+  xcheck PASS  build/sim/poppy/xcheck.log
+  xcheck PASS  build/sim_1250/poppy/xcheck.log
+  xcheck PASS  build/sim_revision_b/poppy/xcheck.log
+  exit 0 after 7404 s
+
+Every record check passed, so every figure of ``runs/signoff.csv`` held at
+all nine levels. ``make check-released`` found the six released DEFs with
+the sums of record 34, and the three revision B DEFs equal those of the
+layouts above byte for byte::
+
+  151d7a555f61b21a80139ab10658f497fc2c4a771fc8ab7d6e67f990e1896aa1  cpr_lane_spare
+  a99646628effe860dee0a021d041d03cf4cbaef2d3b082f6ea09967f8911f26d  spantik_cpr_spare
+  9c0a0ba2dca8a29bcf79c4b1d9e05a6a7abc605d9cb5f702f0c4ad82ba908f9f  spantik_cpr_fix
+
+These sums are now in ``runs/released_defs.sha256`` too. The proofs gave
+their expected verdicts (ready gate and window reset PASS, their one-cycle
+and one-edge variants FAIL). Mutants with the main bench alone, at the
+release bars: 96.7% at each revision B level, control 70% at the spare lane
+(the lane's known case) and 90% at both revision B tops.
+
 Not run
 -------
 

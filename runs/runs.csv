@@ -122,3 +122,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 35_revision_b,spantik_cpr_spare,sign-off,55.1,0,6.2,0,0,3826.3,fd6dd7a
 35_revision_b,spantik_cpr_fix,sign-off,55.1,0,6.1,0,0,3826.3,9e05391
 35_revision_b,all,CI from a fresh clone (38.5 min beside sign-off),not run,not run,not run,not run,not run,not recorded,cca5799
+35_revision_b,cpr_lane,release sign-off (clean build),60.7,0,9.2,0,0,2290.6,7e2f205
+35_revision_b,spantik_cpr,release sign-off (clean build),57.6,0,6.2,0,0,3736.6,7e2f205
+35_revision_b,cpr_lane_eco,release sign-off (clean build),58.0,0,9.6,0,0,2290.6,7e2f205
+35_revision_b,spantik_cpr_eco,release sign-off (clean build),55.1,0,6.1,0,0,3736.6,7e2f205
+35_revision_b,cpr_lane_1250,release sign-off (clean build),35.9,0,9.2,0,0,2414.7,7e2f205
+35_revision_b,spantik_cpr_1250,release sign-off (clean build),47.6,0,7.7,0,0,3815.5,7e2f205
+35_revision_b,cpr_lane_spare,release sign-off (clean build),58.8,0,9.3,0,0,2317.2,7e2f205
+35_revision_b,spantik_cpr_spare,release sign-off (clean build),55.1,0,6.2,0,0,3826.3,7e2f205
+35_revision_b,spantik_cpr_fix,release sign-off (clean build),55.1,0,6.1,0,0,3826.3,7e2f205
+35_revision_b,all,CI from a fresh clone (28.5 min beside the release run),not run,not run,not run,not run,not run,not recorded,7e2f205
