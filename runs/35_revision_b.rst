@@ -157,6 +157,10 @@ CI from a fresh clone of cca5799 with an empty HOME and four jobs passed in
 38.5 minutes, beside the sign-off runs of this record. Revision B's three
 function steps took about 14 minutes of it in sequence (the fixed top's
 bench 9 minutes), so from commit 738f532 they run beside the other steps.
+With that change CI passed from a fresh clone of 7e2f205 in 28.5 minutes
+with four jobs beside the release run, and from a fresh clone of be3a148,
+whose CI inputs are those of 7e2f205, in 18.0 minutes with eight jobs alone
+on the machine (``ci: passed``, exit 0), against 19.2 minutes at record 33.
 
 Release run
 -----------

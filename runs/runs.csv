@@ -132,3 +132,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 35_revision_b,spantik_cpr_spare,release sign-off (clean build),55.1,0,6.2,0,0,3826.3,7e2f205
 35_revision_b,spantik_cpr_fix,release sign-off (clean build),55.1,0,6.1,0,0,3826.3,7e2f205
 35_revision_b,all,CI from a fresh clone (28.5 min beside the release run),not run,not run,not run,not run,not run,not recorded,7e2f205
+35_revision_b,all,CI from a fresh clone (18.0 min alone with eight jobs),not run,not run,not run,not run,not run,not recorded,be3a148
