@@ -15,8 +15,8 @@ beside it for its first 30 minutes::
   SIGNOFF PASS cpr_lane_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS spantik_cpr_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
-  xcheck PASS  build/sim_1250/poppy/xcheck.log
+  xcheck PASS  (frozen RTL at 941 ps)
+  xcheck PASS  (frozen RTL at 800 ps)
 
 The tool versions were those of the tools' README. Every record check
 passed, and every one of the 95 figures that ``runs/signoff.csv`` holds for

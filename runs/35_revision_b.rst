@@ -183,9 +183,9 @@ its first 28 minutes)::
   checks: passed
   SIGNOFF PASS spantik_cpr_fix: 31 passed; not applicable: antenna, rebuilt, faults
   checks: passed
-  xcheck PASS  build/sim/poppy/xcheck.log
-  xcheck PASS  build/sim_1250/poppy/xcheck.log
-  xcheck PASS  build/sim_revision_b/poppy/xcheck.log
+  xcheck PASS  (frozen RTL at 941 ps)
+  xcheck PASS  (frozen RTL at 800 ps)
+  xcheck PASS  (revision B RTL at 941 ps)
   exit 0 after 7404 s
 
 Every record check passed, so every figure of ``runs/signoff.csv`` held at
