@@ -80,6 +80,9 @@ reset                  minimum length             clears
 ``axi_rst_n``          8 ``axi_clk`` cycles       AXI handshake state only
 ====================== ========================== ===========================
 
+Neither reset has a minimum high time. A reset asserted again is timed from
+its own A (or A'), as the specification's Resets define them.
+
 The resets can be applied in either order, alone or together. While the core
 is in reset or about to enter it, the AXI readys are low, and a transfer that
 was accepted before completes first. A core reset keeps the table contents.
@@ -136,7 +139,7 @@ block, and the integrator changes the following:
 - The views. ``make handoff`` writes the grade's views to
   ``build/handoff/cpr_lane_1250`` and ``build/handoff/spantik_cpr_1250``,
   with the same set of views as below (GDS, LEF, Liberty per corner,
-  netlist, SPEF per corner, SDC per mode and pin order). The files carry the
+  netlist, SPEF, SDC per mode and pin order). The files carry the
   design's own names (``cpr_lane`` and ``spantik_cpr``), so they replace the
   1.0625 GHz views one for one. Because the names are the same, a chip holds
   one grade or the other, never both.
@@ -229,7 +232,9 @@ GDS            layout, with the partitions merged into the top
 LEF            outline, pins and obstructions
 Liberty        timing model for each corner (SS, TT and FF)
 netlist        Verilog of the final layout
-SPEF           parasitics for each corner
+SPEF           one extraction with the kit's single rule set, written
+               under each corner's name, so the files are equal and
+               carry no RC spread
 SDC            constraints for ``func`` and ``shift``
 pin order      the pin order that the layout was built with
 ============== =================================================

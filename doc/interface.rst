@@ -119,6 +119,9 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
 - Readys are low while the core is in reset or about to enter it, and after
   an AXI reset until the core has no access in flight (see Resets in the
   specification).
+- The core performs an access at clk edge a + 3. Here a is the edge at which
+  the slave accepts its last channel, or, for a read that waits for a write,
+  the edge at which that write's response is raised.
 
 Responses: OKAY (00), SLVERR (10) for a table access or a tap write while STOPPED is
 low and for a table write whose strobes are not all set, DECERR (11) for an
@@ -158,8 +161,10 @@ Unlisted bits read as 0. Tap registers read the active taps at any time (accumul
 [23:12]): bits [11:0] hold the real part and [15:12] its sign, bits [27:16]
 the imaginary part and [31:28] its sign. A tap write takes bits [11:0] and
 [27:16]. The phase registers read
-the state at the time of the read. A tap write while STOPPED is high loads the
-accumulator with {tap, 12'b0}. Table words read back exactly as written.
+the state at the time of the read. A tap write while STOPPED is high loads
+both accumulators of the tap, real and imaginary, with {tap, 12'b0}. A byte
+whose strobe is low takes the tap's present value. Table words read back
+exactly as written.
 
 DROPPED in revision B
 ~~~~~~~~~~~~~~~~~~~~~
@@ -220,16 +225,24 @@ tap read while running             the taps of that cycle, real and imaginary
                                    parts from the same cycle
 RUN cleared and set again          STOPPED falls at once; cycles are taken again
                                    from the edge after the write takes effect
-core reset with a transfer held    the transfer completes with OKAY before reset;
-                                   a read delays the reset as a write does, until
-                                   its response is raised (see Resets in the
-                                   specification)
+core reset with a transfer held    the transfer completes before reset with the
+                                   response that the rules of the interface give
+                                   it; a read delays the reset as a write does,
+                                   until its response is raised (see Resets in
+                                   the specification)
 core reset with half a write       the slave holds the accepted channel and takes
                                    the other after reset; the write is performed
-                                   on the reset register file with OKAY
-STEP, ADAPT or DECISION_LEVEL      applies from a cycle within 8 cycles after the
-written while running              write is accepted; write them while stopped
-                                   where the exact boundary matters
+                                   on the reset register file with the response
+                                   that the rules of the interface give it. A
+                                   read accepted together with a half write is
+                                   held with it across the reset and is
+                                   performed after it. H does not wait for that
+                                   read
+STEP, ADAPT or DECISION_LEVEL      applies, at each pipeline stage that uses it,
+written while running              from a clock edge within 8 cycles after the
+                                   write is accepted, so symbols already in the
+                                   pipeline may take it; write them while
+                                   stopped where the exact boundary matters
 AXI reset with a core access       the access completes in the core; its response
                                    is discarded and the readys wait for it
 delay-line read and write          never the same address (19 apart)

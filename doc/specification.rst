@@ -121,7 +121,8 @@ uses the negated sum (X, Y) = (-Re W, -Im W):
 3. Ratio. q = floor(256 * ny / nx), limited to 255. When nx is 0, q is 0.
 4. Table. The arctangent table of the polarization is read at address q.
    Entry k holds round(atan((k + 0.5) / 256) * 4096 / (2 pi)) in bits [9:0],
-   a value from 0 to 511, and zero above. Call the value read g.
+   a value from 0 to 511, and zero above. g is bits [9:0] of the word read.
+   The bits above are ignored.
 5. Octant correction, modulo 4096: after a swap g becomes 1024 - g; then if
    X < 0 it becomes 2048 - g; then if Y < 0 it becomes -g. The result is A4,
    the angle of (X, Y).
@@ -149,8 +150,10 @@ The rotation table of the polarization is read at address phi_new[9:2]. Entry
 k holds cos and sin of the angle (4k + 1.5) * 2 pi / 4096, each as
 round(2047 * value), as 12-bit two's complement values with cos in bits
 [11:0] and sin in bits [27:16], zero elsewhere. The datapath reads both
-fields as signed, so a table loaded with other angles works too. With (c, s) read and the quadrant m = phi_new[11:10], the rotation
-factor (rc, rs), the cosine and sine of phi_new, is:
+fields as signed, so a table loaded with other angles works too. Both
+fields must lie in -2047 to 2047. With (c, s) read and the quadrant
+m = phi_new[11:10], the rotation factor (rc, rs), the cosine and sine of
+phi_new, is:
 
 == ====== ======
 m  rc     rs
@@ -333,7 +336,8 @@ Resets
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous, active low. Each
 passes a two-flop synchronizer in its own domain and is then used
 synchronously. The internal core reset changes only at axi_clk edges, and
-reaches the top and the partitions at the same edge.
+reaches the top and the partitions at the same edge. Neither reset has a
+minimum high time. A reset asserted again is timed from its own A (or A').
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -345,11 +349,14 @@ contents.
 
 Entry: let edge A be the first edge at which the synchronizer's first stage
 samples ``rst_n`` low. The AXI readys are low after the first even edge at or
-after A + 2. A transfer accepted before that completes its
-access and returns OKAY. A write of which only the address or only the data
-has been accepted by then is held by the slave across the core reset, takes
-its other channel once the readys rise, and is performed on the reset
-register file with OKAY. The core enters reset only after that access has
+after A + 2. A transfer accepted before that completes its access and
+returns the response that the rules of the interface give it. A write of
+which only the address or only the data has been accepted by then is held by
+the slave across the core reset, takes its other channel once the readys
+rise, and is performed on the reset register file with the response that the
+rules of the interface give it. A read accepted together with a half write
+is held with it across the reset and is performed after it. H does not wait
+for that read. The core enters reset only after the other accesses have
 finished, and no later than 16 cycles after A.
 
 With the AXI side out of reset, the core and the partitions enter reset at
