@@ -6,28 +6,37 @@
 # of the 1250 MHz grade, built on the updated kit with its own settings.
 # Revision B adds SPARE=1, both spare levels, and FIX=1, the fixed top alone
 # on the spare lane. Both also check the spare clusters, and FIX=1 lists the
-# masks that the fix changes.
+# masks that the fix changes. The AXI reset mend adds B1=1, revision B1's top
+# on the spare lane, with its spare clusters and its masks against revision
+# B's, and A1=1, the grade's top with the mend on the grade's lane, held to
+# the grade's settings.
 # The Makefile sets GRADE for itself after reading this file, so only a
 # value given to make selects here, and each selection is fixed now.
 ECO ?=
 TRIAL ?=
 SPARE_SELECTION := $(if $(FIX),fix,$(if $(SPARE),spare))
-RESULT := $(if $(SPARE_SELECTION),_$(SPARE_SELECTION),$(if $(TRIAL),_trial,$(if $(ECO),_eco,$(if $(GRADE),_$(GRADE)))))
-LANE_RESULT := $(if $(SPARE_SELECTION),_spare,$(if $(TRIAL),_eco,$(RESULT)))
-KIT_ENV := $(if $(SPARE_SELECTION),KIT=update,$(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if $(ECO),KIT=update,$(if $(GRADE),KIT=update GRADE=$(GRADE)))))
+MEND_SELECTION := $(if $(B1),b1,$(if $(A1),1250_a1))
+RESULT := $(if $(MEND_SELECTION),_$(MEND_SELECTION),$(if $(SPARE_SELECTION),_$(SPARE_SELECTION),$(if \
+  $(TRIAL),_trial,$(if $(ECO),_eco,$(if $(GRADE),_$(GRADE))))))
+LANE_RESULT := $(if $(B1),_spare,$(if $(A1),_1250,$(if $(SPARE_SELECTION),_spare,$(if $(TRIAL),_eco,$(RESULT)))))
+KIT_ENV := $(if $(A1),KIT=update GRADE=1250,$(if $(B1)$(SPARE_SELECTION),KIT=update,$(if $(TRIAL),KIT=update ECO_TRIAL=1,$(if \
+  $(ECO),KIT=update,$(if $(GRADE),KIT=update GRADE=$(GRADE))))))
 CHECKS_DIR ?= build/checks$(RESULT)
-CHECK_LEVELS ?= $(if $(FIX),spantik_cpr,cpr_lane spantik_cpr)
+CHECK_LEVELS ?= $(if $(FIX)$(MEND_SELECTION),spantik_cpr,cpr_lane spantik_cpr)
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
-CHECK_STEPS ?= scan-shift flat-timing check-targets check-floorplan final-equiv$(if $(SPARE_SELECTION), spare-reach)$(if $(FIX), mask-list)
+CHECK_STEPS ?= scan-shift flat-timing check-targets check-floorplan final-equiv$(if $(SPARE_SELECTION)$(B1), spare-reach)$(if \
+  $(FIX)$(B1), mask-list)
 
 # The revision B levels take their level's settings with the spare ones read
 # last, as their flow does, and their own chain lists, since spare flops join
 # the chains. The fixed top is proved against revision B's RTL.
-SETTINGS_ENV := $(if $(SPARE_SELECTION),KIT=update GRADE=spare,$(KIT_ENV))
-CHAIN_ENV := $(if $(SPARE_SELECTION),CHAIN_LIST=build/$${level}$(RESULT)/scan_chains.txt \
+SETTINGS_ENV := $(if $(MEND_SELECTION),KIT=update GRADE=$(MEND_SELECTION),$(if $(SPARE_SELECTION),KIT=update GRADE=spare,$(KIT_ENV)))
+CHAIN_ENV := $(if $(SPARE_SELECTION)$(MEND_SELECTION),CHAIN_LIST=build/$${level}$(RESULT)/scan_chains.txt \
   LANE_CHAIN_LIST=build/cpr_lane$(LANE_RESULT)/scan_chains.txt )
-EQUIV_RTL := $(if $(FIX),_fix)
+EQUIV_RTL := $(if $(FIX),_fix,$(if $(MEND_SELECTION),_$(MEND_SELECTION)))
+REPORT_ENV := $(if $(SPARE_SELECTION)$(MEND_SELECTION),REPORT_NAME=$${level}$(RESULT))$(if $(A1), STAGE_FOLDER=build/spantik_cpr_1250)
+MASK_START := $(if $(B1),build/spantik_cpr_fix,build/spantik_cpr_spare)
 
 .PHONY: checks scan-shift flat-timing check-targets check-floorplan final-equiv spare-reach mask-list
 
@@ -96,7 +105,7 @@ check-targets:
 	failed=0; \
 	for level in $(CHECK_LEVELS); do \
 	  log=$(CHECKS_DIR)/targets/$$level.log; \
-	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) $(if $(SPARE_SELECTION),REPORT_NAME=$${level}$(RESULT)) \
+	  LEVEL=$$level $(KIT_ENV) $(if $(RESULT),FROZEN_DEF=build/$$level/6_final.def) $(REPORT_ENV) \
 	    LANE_LEF=build/cpr_lane$(LANE_RESULT)/views/cpr_lane.lef DEF=build/$${level}$(RESULT)/6_final.def NETLIST=build/$${level}$(RESULT)/6_final.v laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl > $$log 2>&1; status=$$?; \
 	  grep -e '^PASS' -e '^MISS' -e '^OPEN' -e '^FIGURE' -e '^FAIL' -e '^ *open:' -e 'ERROR' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS check_targets $$level" $$log; then failed=$$((failed + 1)); fi; \
@@ -155,7 +164,7 @@ final-equiv:
 # reach and keep-outs, and at the top those by the register file. The list
 # of spare cells with their places is kept for the hand-off.
 spare-reach:
-	@if [ -z "$(SPARE_SELECTION)" ]; then echo "spare-reach FAIL, no spare level without SPARE=1 or FIX=1"; exit 1; fi; \
+	@if [ -z "$(SPARE_SELECTION)$(B1)" ]; then echo "spare-reach FAIL, no spare level without SPARE=1, FIX=1 or B1=1"; exit 1; fi; \
 	mkdir -p $(CHECKS_DIR)/spare_reach; \
 	failed=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -169,13 +178,14 @@ spare-reach:
 	test $$failed -eq 0
 
 # MASK LIST
-# The fixed top's GDS against the spare top's, layer by layer. Only metal
-# and via layers may differ, and those that do are the masks to remake.
+# The fixed top's GDS against the spare top's, and revision B1's against
+# revision B's, layer by layer. Only metal and via layers may differ, and
+# those that do are the masks to remake.
 mask-list:
-	@if [ -z "$(FIX)" ]; then echo "mask-list FAIL, no fixed level without FIX=1"; exit 1; fi; \
+	@if [ -z "$(FIX)$(B1)" ]; then echo "mask-list FAIL, no fixed level without FIX=1 or B1=1"; exit 1; fi; \
 	mkdir -p $(CHECKS_DIR)/mask_list; \
 	log=$(CHECKS_DIR)/mask_list/mask_list.log; \
-	klayout -zz -rd spare_gds=build/spantik_cpr_spare/6_final.gds -rd fix_gds=build/spantik_cpr$(RESULT)/6_final.gds \
+	klayout -zz -rd spare_gds=$(MASK_START)/6_final.gds -rd fix_gds=build/spantik_cpr$(RESULT)/6_final.gds \
 	  -rd out_file=$(CHECKS_DIR)/mask_list/spantik_cpr$(RESULT)_masks.txt -rd threads=$(CHECK_THREADS) \
 	  -r scripts/mask_list.py > $$log 2>&1; status=$$?; \
 	grep -e '^masks' -e '^PASS' -e '^FAIL' -e 'ERROR' $$log; \

@@ -1,10 +1,10 @@
 set level [lindex $argv 0]
 set netlist [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-# An ECO, trial, grade, spare or fixed level takes its level's settings, the
-# updated kit when KIT says so, and a grade's or revision B's settings when
-# GRADE says so.
-regsub {_(eco|trial|spare|fix|[0-9]+)$} $level {} design
+# An ECO, trial, grade, spare, fixed or mended level takes its level's
+# settings, the updated kit when KIT says so, and a grade's or revision's
+# settings when GRADE says so.
+regsub {_(eco|trial|spare|fix|b1|[0-9]+|[0-9]+_a1)$} $level {} design
 source flow/$design.tcl
 
 # FOLDER
@@ -44,8 +44,9 @@ file copy $netlist $folder/in/net.v
 # the frozen level's for an ECO, trial or spare level, which has none of its
 # own. The fixed top is the frozen netlist rewired by hand, which neither
 # synthesis describes, and revision B's hints stop the proof with no answer
-# (INCONCLUSIVE), so it is proved without hints.
-set hints [expr {![string match *_fix $level]}]
+# (INCONCLUSIVE), so it is proved without hints. So are the two tops that
+# take the AXI reset mend by ECO.
+set hints [expr {![regexp {_(fix|b1|a1)$} $level]}]
 if {$hints} {
   set stages build/$level/synth_stages
   if {![file isdirectory $stages]} {

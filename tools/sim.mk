@@ -2,14 +2,19 @@
 # REVISION=B runs every bench on revision B's patched copy of rtl/ and tb/,
 # which the Makefile's revision-b rule makes, and adds its tests. SIM_RTL or
 # SIM_TB alone puts a bench of one revision on the RTL of the other.
+# REVISION=B1 and REVISION=A1 run them on the copies with the AXI reset
+# mend, with its test (A1 is the grade's, so give it SIM_PERIOD_NS=0.8).
+comma := ,
 REVISION ?= A
 REVISION_B_COPY := build/revision_b
-ifeq ($(REVISION),B)
-SIM_RTL ?= $(REVISION_B_COPY)/rtl
-SIM_TB ?= $(REVISION_B_COPY)/tb
-SIM_DIR ?= build/sim_revision_b
-REVISION_RUNS := dropped,identifier
+REVISION_COPY := $(if $(filter B,$(REVISION)),$(REVISION_B_COPY),$(if $(filter B1 A1,$(REVISION)),build/revision_$(shell echo $(REVISION) | tr A-Z a-z)))
+ifneq ($(REVISION_COPY),)
+SIM_RTL ?= $(REVISION_COPY)/rtl
+SIM_TB ?= $(REVISION_COPY)/tb
+SIM_DIR ?= build/sim_$(notdir $(REVISION_COPY))
 endif
+REVISION_RUNS := $(if $(filter B,$(REVISION)),dropped$(comma)identifier)$(if \
+  $(filter B1,$(REVISION)),dropped$(comma)identifier$(comma)axi_reset_valids)$(if $(filter A1,$(REVISION)),axi_reset_valids)
 SIM_RTL ?= rtl
 SIM_TB ?= tb
 
@@ -21,8 +26,8 @@ SIM_PLUSARGS ?=
 
 # Each run is TOP:TEST, the runs that the sign-off configurations list: the
 # main bench's, then the clock-gate bench's, whose second run starts from
-# random register values. Revision B's two tests share one run, since a
-# configuration takes at most twelve.
+# random register values. Revision B's two tests share one run, and revision
+# B1's three, since a configuration takes at most twelve.
 BENCH_TOP := spantik_cpr_tb
 GATE_TOP := clock_gate_tb
 BENCH_RUNS := $(addprefix $(BENCH_TOP):,workload offsets bubbles latency core_reset axi_reset resets_together \
@@ -47,10 +52,12 @@ VERILATOR_OPTIONS := --binary --timing -Wno-fatal -j $(SIM_THREADS)
 
 .PHONY: sim sim-verilator xcheck sim-lists
 
-# The copy's files come from the revision-b rule.
+# The copies' files come from the revision rules.
 $(REVISION_B_COPY)/rtl/%.sv $(REVISION_B_COPY)/tb/%.sv: $(REVISION_B_COPY)/done ;
+build/revision_b1/rtl/%.sv build/revision_b1/tb/%.sv: build/revision_b1/done ;
+build/revision_a1/rtl/%.sv build/revision_a1/tb/%.sv: build/revision_a1/done ;
 
-sim-lists: $(if $(filter B,$(REVISION)),revision-b)
+sim-lists: $(if $(REVISION_COPY),revision-$(shell echo $(REVISION) | tr A-Z a-z))
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(DESIGN_FILES) $(SIM_TB)/spantik_cpr_tb.sv > $(BENCH_LIST)
 	@printf '%s\n' $(DESIGN_FILES) $(SIM_TB)/xcheck_tb.sv > $(XCHECK_LIST)
