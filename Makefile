@@ -26,9 +26,26 @@ SPARE_LEVELS := $(addsuffix _spare,$(LEVELS))
 FIX_LEVEL := spantik_cpr_fix
 REVISION_B := build/revision_b
 
-level_design = $(patsubst %_fix,%,$(patsubst %_spare,%,$(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(1))))))
+# AXI RESET MEND
+# The response valids are gated by axi_rst_n in revision B's top and in the
+# grade's top. The change to the RTL and bench is eco/axi_reset.patch, applied
+# to a copy of the frozen files (revision A1) and to revision B's copy
+# (revision B1). spantik_cpr_b1 takes it on two more spare cells of the fixed
+# top by rewiring alone, and spantik_cpr_1250_a1 by an ECO that adds two gates
+# to the grade's routed top. The new test is called from each revision's own
+# list of tests, so each copy takes one more small patch of the bench. Each reads its base level's settings with
+# flow/LEVEL.tcl last, which names its own constraints.
+REVISION_A1 := build/revision_a1
+REVISION_B1 := build/revision_b1
+B1_LEVEL := spantik_cpr_b1
+A1_LEVEL := spantik_cpr_$(GRADE)_a1
+MEND_LEVELS := $(B1_LEVEL) $(A1_LEVEL)
+
+level_design = $(patsubst %_fix,%,$(patsubst %_spare,%,$(patsubst %_$(GRADE),%,$(patsubst %_trial,%,$(patsubst %_eco,%,$(patsubst \
+  %_a1,%,$(patsubst %_b1,%,$(1))))))))
 level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT=update ECO_TRIAL=1)$(if \
-  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))$(if $(filter %_spare %_fix,$(1)),KIT=update GRADE=spare)
+  $(filter %_$(GRADE),$(1)),KIT=update GRADE=$(GRADE))$(if $(filter %_spare %_fix,$(1)),KIT=update GRADE=spare)$(if \
+  $(filter $(B1_LEVEL),$(1)),KIT=update GRADE=b1)$(if $(filter $(A1_LEVEL),$(1)),KIT=update GRADE=$(GRADE)_a1)
 
 # One tool runs at a time, so that the flow keeps to its thread count.
 .NOTPARALLEL:
@@ -39,9 +56,10 @@ level_env = $(if $(filter %_eco,$(1)),KIT=update)$(if $(filter %_trial,$(1)),KIT
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
   eco $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views) \
   grade $(foreach level,$(GRADE_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-route $(level)-views $(level)-equiv) \
-  revb revision-b $(FIX_LEVEL)-synth $(foreach level,$(SPARE_LEVELS) $(FIX_LEVEL),$(level)-route $(level)-views)
+  revb revision-b $(FIX_LEVEL)-synth $(foreach level,$(SPARE_LEVELS) $(FIX_LEVEL),$(level)-route $(level)-views) \
+  mend revision-a1 revision-b1 $(foreach level,$(MEND_LEVELS),$(level)-synth $(level)-route $(level)-views)
 
-all: place equiv route views eco grade revb
+all: place equiv route views eco grade revb mend
 
 # RTL
 RTL_cpr_lane := rtl/spantik_pkg.sv rtl/cpr_clock_gate.sv rtl/cpr_delay_ram.sv \
@@ -64,6 +82,36 @@ $(REVISION_B)/done: $(REVISION_B)/stamp
 $(RTL_$(FIX_LEVEL)): $(REVISION_B)/done ;
 revision-b: $(REVISION_B)/done
 
+# Revisions A1 and B1: the frozen files and revision B's copy, each with the
+# AXI reset mend.
+RTL_$(A1_LEVEL) := $(patsubst rtl/%,$(REVISION_A1)/rtl/%,$(RTL_spantik_cpr))
+RTL_$(B1_LEVEL) := $(patsubst rtl/%,$(REVISION_B1)/rtl/%,$(RTL_spantik_cpr))
+
+$(REVISION_A1)/stamp: eco/axi_reset.patch eco/axi_reset_bench_a.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/pending FORCE
+	$(stamp)
+$(REVISION_A1)/done: $(REVISION_A1)/stamp
+	rm -rf $(REVISION_A1)/rtl $(REVISION_A1)/tb
+	mkdir -p $(REVISION_A1)
+	cp -r rtl tb $(REVISION_A1)/
+	patch -d $(REVISION_A1) -p1 --no-backup-if-mismatch -s < eco/axi_reset.patch
+	patch -d $(REVISION_A1) -p1 --no-backup-if-mismatch -s < eco/axi_reset_bench_a.patch
+	@touch $@
+
+$(REVISION_B1)/stamp: eco/revision_b.patch eco/axi_reset.patch eco/axi_reset_bench_b.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/pending FORCE
+	$(stamp)
+$(REVISION_B1)/done: $(REVISION_B1)/stamp $(REVISION_B)/done
+	rm -rf $(REVISION_B1)/rtl $(REVISION_B1)/tb
+	mkdir -p $(REVISION_B1)
+	cp -r $(REVISION_B)/rtl $(REVISION_B)/tb $(REVISION_B1)/
+	patch -d $(REVISION_B1) -p1 --no-backup-if-mismatch -s < eco/axi_reset.patch
+	patch -d $(REVISION_B1) -p1 --no-backup-if-mismatch -s < eco/axi_reset_bench_b.patch
+	@touch $@
+
+$(RTL_$(A1_LEVEL)): $(REVISION_A1)/done ;
+$(RTL_$(B1_LEVEL)): $(REVISION_B1)/done ;
+revision-a1: $(REVISION_A1)/done
+revision-b1: $(REVISION_B1)/done
+
 # STAGE INPUTS
 # Besides these, a stage reads the database of the stage before it. The top
 # is placed with the abstract and timing views of the routed lane, and its
@@ -76,7 +124,12 @@ settings = flow/$(call level_design,$(1)).tcl constraints/$(call level_design,$(
   $(wildcard tools/hooks/*.tcl) $(if $(filter %_eco %_trial %_$(GRADE),$(1)),build/kit_update/banned.txt) \
   $(if $(filter %_trial,$(1)),flow/eco_trial.tcl) \
   $(if $(filter %_$(GRADE),$(1)),flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) \
-  $(if $(filter %_spare %_fix,$(1)),flow/$(call level_design,$(1))_spare.tcl build/kit_update/banned.txt)
+  $(if $(filter %_spare %_fix,$(1)),flow/$(call level_design,$(1))_spare.tcl build/kit_update/banned.txt) \
+  $(if $(filter $(B1_LEVEL),$(1)),flow/spantik_cpr_spare.tcl $(call mend_settings,$(1))) \
+  $(if $(filter $(A1_LEVEL),$(1)),flow/spantik_cpr_$(GRADE).tcl constraints/spantik_cpr_$(GRADE)_func.sdc \
+    constraints/spantik_cpr_$(GRADE)_shift.sdc $(call mend_settings,$(1)))
+mend_settings = flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/axi_reset.sdc \
+  build/kit_update/banned.txt
 frozen_floorplan = $(if $(filter %_$(GRADE),$(1)),build/$(call level_design,$(1))/2_floorplan.def)
 SETTINGS = $(call settings,$*)
 LANE_VIEWS := $(addprefix build/cpr_lane/views/,cpr_lane.lef cpr_lane_slow.lib cpr_lane_typical.lib cpr_lane_fast.lib)
@@ -102,9 +155,13 @@ SPARE_LANE_VIEWS := $(subst build/cpr_lane/,build/cpr_lane_spare/,$(LANE_VIEWS))
 VIEWS_cpr_lane_spare :=
 VIEWS_spantik_cpr_spare := $(SPARE_LANE_VIEWS)
 VIEWS_$(FIX_LEVEL) := $(SPARE_LANE_VIEWS)
+VIEWS_$(B1_LEVEL) := $(SPARE_LANE_VIEWS)
+VIEWS_$(A1_LEVEL) := $(GRADE_LANE_VIEWS)
 BLOCK_GDS_cpr_lane_spare :=
 BLOCK_GDS_spantik_cpr_spare := build/cpr_lane_spare/6_final.gds
 BLOCK_GDS_$(FIX_LEVEL) := build/cpr_lane_spare/6_final.gds
+BLOCK_GDS_$(B1_LEVEL) := build/cpr_lane_spare/6_final.gds
+BLOCK_GDS_$(A1_LEVEL) := build/cpr_lane_$(GRADE)/6_final.gds
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs. The stamp is the hash of their
@@ -155,6 +212,12 @@ build/%_spare/stamps/spare: build/%_eco/6_final.odb flow/spare.tcl flow/eco_roun
 	$(stamp)
 build/$(FIX_LEVEL)/stamps/fix: build/spantik_cpr_spare/6_final.odb flow/fix.tcl eco/revision_b_fix.tcl \
   $(call settings,$(FIX_LEVEL)) $(VIEWS_$(FIX_LEVEL)) FORCE
+	$(stamp)
+build/$(B1_LEVEL)/stamps/fix: build/$(FIX_LEVEL)/6_final.odb flow/fix.tcl eco/axi_reset_b1.tcl \
+  $(call settings,$(B1_LEVEL)) $(VIEWS_$(B1_LEVEL)) FORCE
+	$(stamp)
+build/$(A1_LEVEL)/stamps/eco: build/spantik_cpr_$(GRADE)/6_final.odb flow/eco_cells.tcl flow/eco_round.tcl eco/axi_reset_a1.tcl \
+  $(call settings,$(A1_LEVEL)) $(VIEWS_$(A1_LEVEL)) FORCE
 	$(stamp)
 build/kit_update/stamp: scripts/kit_update.py FORCE
 	$(stamp)
@@ -248,7 +311,17 @@ build/%_spare/5_3_fill.odb: build/%_spare/stamps/spare
 # listed in eco/revision_b_fix.tcl, and the stage stops on any name that it
 # does not find. No cell is added, removed, resized or moved.
 build/$(FIX_LEVEL)/5_3_fill.odb: build/$(FIX_LEVEL)/stamps/fix
-	$(call layout,$(FIX_LEVEL),flow/fix.tcl,5_fix)
+	$(call layout,$(FIX_LEVEL),flow/fix.tcl,5_fix,FIX_START=build/spantik_cpr_spare FIX_LIST=eco/revision_b_fix.tcl)
+
+# AXI RESET MEND
+# Revision B1 on two more of the fixed top's spare cells, by rewiring alone,
+# as revision B was. The grade's top takes two new gates by an ECO round,
+# with every other cell locked in its place.
+build/$(B1_LEVEL)/5_3_fill.odb: build/$(B1_LEVEL)/stamps/fix
+	$(call layout,$(B1_LEVEL),flow/fix.tcl,5_fix,FIX_START=build/$(FIX_LEVEL) FIX_LIST=eco/axi_reset_b1.tcl)
+
+build/$(A1_LEVEL)/5_3_fill.odb: build/$(A1_LEVEL)/stamps/eco
+	$(call layout,$(A1_LEVEL),flow/eco_cells.tcl,5_eco,ECO_START=build/spantik_cpr_$(GRADE) ECO_LIST=eco/axi_reset_a1.tcl)
 
 
 # FINAL DATABASE, PARASITICS AND TIMING
@@ -281,6 +354,8 @@ MACRO_LEFS_spantik_cpr_$(GRADE) := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr
 MACRO_LEFS_cpr_lane_spare := $(MACRO_LEFS_cpr_lane)
 MACRO_LEFS_spantik_cpr_spare := $(PLATFORM)/lef/fakeram7_256x32.lef build/cpr_lane_spare/views/cpr_lane.lef
 MACRO_LEFS_$(FIX_LEVEL) := $(MACRO_LEFS_spantik_cpr_spare)
+MACRO_LEFS_$(B1_LEVEL) := $(MACRO_LEFS_spantik_cpr_spare)
+MACRO_LEFS_$(A1_LEVEL) := $(MACRO_LEFS_spantik_cpr_$(GRADE))
 
 build/%/6_final.gds: build/%/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -313,6 +388,7 @@ $(SPARE_LANE_VIEWS): build/cpr_lane_spare/views.done ;
 HANDOFF_EXTRA_cpr_lane_spare := build/cpr_lane_spare/spare_cells.txt
 HANDOFF_EXTRA_spantik_cpr_spare := build/spantik_cpr_spare/spare_cells.txt
 HANDOFF_EXTRA_$(FIX_LEVEL) := build/$(FIX_LEVEL)/spare_cells.txt build/$(FIX_LEVEL)/masks.txt
+HANDOFF_EXTRA_$(B1_LEVEL) := build/$(B1_LEVEL)/spare_cells.txt build/$(B1_LEVEL)/masks.txt
 
 build/handoff/%/done: build/%/6_final.gds build/%/views.done $$(HANDOFF_EXTRA_$$*)
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -345,6 +421,12 @@ build/$(FIX_LEVEL)/masks.txt: build/$(FIX_LEVEL)/6_final.gds build/spantik_cpr_s
 	  -r scripts/mask_list.py > build/$(FIX_LEVEL)/mask_list.log 2>&1 || { tail -20 build/$(FIX_LEVEL)/mask_list.log; exit 1; }
 	@grep -e '^masks' -e '^PASS' build/$(FIX_LEVEL)/mask_list.log
 
+# Revision B1's masks are those that differ from revision B's.
+build/$(B1_LEVEL)/masks.txt: build/$(B1_LEVEL)/6_final.gds build/$(FIX_LEVEL)/6_final.gds scripts/mask_list.py
+	klayout -zz -rd spare_gds=build/$(FIX_LEVEL)/6_final.gds -rd fix_gds=$< -rd out_file=$@ -rd threads=4 \
+	  -r scripts/mask_list.py > build/$(B1_LEVEL)/mask_list.log 2>&1 || { tail -20 build/$(B1_LEVEL)/mask_list.log; exit 1; }
+	@grep -e '^masks' -e '^PASS' build/$(B1_LEVEL)/mask_list.log
+
 # PICTURES
 # The router draws no picture, so OpenROAD does. The picture is cut to 800
 # pixels and 16 colours to stay small.
@@ -366,9 +448,9 @@ doc/images/%_routed.png: build/%/6_final.def flow/picture.tcl
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
-$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(FIX_LEVEL),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
-$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(FIX_LEVEL),$(eval $(level)-views: build/handoff/$(level)/done))
-$(FIX_LEVEL)-synth: build/$(FIX_LEVEL)/synth.v
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(FIX_LEVEL) $(MEND_LEVELS),$(eval $(level)-route: build/$(level)/6_final.odb build/$(level)/6_final.gds))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(FIX_LEVEL) $(MEND_LEVELS),$(eval $(level)-views: build/handoff/$(level)/done))
+$(foreach level,$(FIX_LEVEL) $(MEND_LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
 lane-%: cpr_lane-% ;
 top-%: spantik_cpr-% ;
@@ -385,10 +467,14 @@ eco: $(foreach level,$(ECO_LEVELS),$(level)-route $(level)-views)
 # and revision B's synthesis.
 revb: $(foreach level,$(SPARE_LEVELS) $(FIX_LEVEL),$(level)-route $(level)-views) $(FIX_LEVEL)-synth
 
+# The AXI reset mend: revision B1's top and the grade's top, routed, with
+# their views and their revisions' synthesis.
+mend: $(foreach level,$(MEND_LEVELS),$(level)-route $(level)-views $(level)-synth)
+
 # The 1250 MHz grade: both levels routed, with their views and proofs.
 grade: $(foreach level,$(GRADE_LEVELS),$(level)-route $(level)-views $(level)-equiv)
 
-handoff: views eco grade revb
+handoff: views eco grade revb mend
 
 # SIGN-OFF
 # Both levels, their ECOs, the 1250 MHz grade and revision B from a clean
@@ -424,9 +510,15 @@ signoff:
 	$(MAKE) checks SPARE=1 || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_FLAGS) signoff/$(FIX_LEVEL).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) checks FIX=1 || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/$(B1_LEVEL).toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks B1=1 || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_FLAGS) signoff/$(A1_LEVEL).toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks A1=1 || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck SIM_PERIOD_NS=0.8 SIM_DIR=build/sim_$(GRADE) || touch $(SIGNOFF_FAILED)
 	$(MAKE) xcheck REVISION=B || touch $(SIGNOFF_FAILED)
+	$(MAKE) xcheck REVISION=B1 || touch $(SIGNOFF_FAILED)
+	$(MAKE) xcheck REVISION=A1 SIM_PERIOD_NS=0.8 || touch $(SIGNOFF_FAILED)
 	$(MAKE) formal || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed"; exit 1; fi
 
@@ -512,6 +604,6 @@ ci:
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(addsuffix _trial,$(LEVELS)) $(SPARE_LEVELS) $(FIX_LEVEL) \
-	  handoff kit_update revision_b)
+	  $(MEND_LEVELS) handoff kit_update revision_b revision_a1 revision_b1)
 
 FORCE:

@@ -119,6 +119,10 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
 - Readys are low while the core is in reset or about to enter it, and after
   an AXI reset until the core has no access in flight (see Resets in the
   specification).
+- In revisions A1 and B1, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+  whenever ``axi_rst_n`` is low, at power-up too. In revisions A and B they
+  stay as they were until the AXI reset takes effect (see Resets in the
+  specification).
 - The core performs an access at clk edge a + 3. Here a is the edge at which
   the slave accepts its last channel, or, for a read that waits for a write,
   the edge at which that write's response is raised.

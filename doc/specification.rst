@@ -395,6 +395,11 @@ first at which the AXI synchronizer's first stage samples ``axi_rst_n`` high.
 The readys are high after axi_clk edge S' + 2, or once the core access in
 flight has finished, whichever is later.
 
+In revisions A1 and B1, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+whenever ``axi_rst_n`` is low, from the moment it falls and at power-up
+(AXI reset mend). In revisions A and B they fall at A' + 2 with the rest of
+the handshake state.
+
 The minimum length of ``axi_rst_n`` low is 8 axi_clk cycles.
 
 Modes and scan
@@ -821,9 +826,9 @@ The RTL is frozen with the first full pass, whose outline the floorplan
 scripts now hold (Sizes and margins, Outline). A later change of the RTL
 needs a reason from a report, a review or a failing test, and the run
 records name it. The kit update is taken by ECO on the frozen databases.
-The 1250 MHz grade is built from the same frozen RTL and stays at
-revision A. Revision B changes the RTL only through a patch applied to a
-copy (Revision B).
+The 1250 MHz grade is built from the same frozen RTL at revision A.
+Revisions B, A1 and B1 change the RTL only through patches applied to
+copies (Revision B, AXI reset mend).
 
 Kit-update ECO
 --------------
@@ -864,7 +869,7 @@ Revision A is the released design: the frozen RTL, its layouts at
 1.0625 GHz and their kit-update ECO databases. Revision B makes those
 databases ready for tape-out with spare cells, and then takes one register
 change into the top as a metal-only ECO. The 1250 MHz grade stays at
-revision A.
+revision A, and takes only the AXI reset mend.
 
 Register change
 ~~~~~~~~~~~~~~~
@@ -1034,6 +1039,56 @@ Budgets of revision B
 
 The measured utilization, chain lengths, timing, power and IR drop of the
 three levels are in the project README's revision B table.
+
+AXI reset mend
+--------------
+
+AXI lets a manager assert ARESETn asynchronously and requires a slave to
+drive BVALID and RVALID low during reset. Revisions A1 and B1 do so (Resets,
+AXI reset alone) by gating each valid with ``axi_rst_n`` at the port:
+``s_axi_rvalid`` is the read valid register AND ``axi_rst_n``, and
+``s_axi_bvalid`` likewise. The registers, the handshakes inside the slave
+and the rest of the AXI reset are unchanged, so no path from the pin
+reaches a register. Both registers are cleared from A' + 2 until S' + 2, so
+the release of ``axi_rst_n`` never changes a port.
+
+The mend is delivered in both levels that are handed over:
+
+- Revision B1 is revision B with the mend. It is taken into revision B's
+  fixed top on two spare AO22x1 cells of the clusters by the AXI ports, by
+  rewiring alone, as revision B was.
+- Revision A1 is the 1250 MHz grade's revision A with the mend. The grade
+  has no spare cells, so an ECO round adds two AND2x2 cells beside the
+  valids' port buffers, with every other cell locked in its place.
+
+================================ ======================== ============================= ==============================
+level                            start database           change                        unchanged from the start
+================================ ======================== ============================= ==============================
+``spantik_cpr_b1``               ``spantik_cpr_fix``      two spares gate the valids,   base layers, ports, pins,
+                                                          the two port buffers take     outline, and the netlist
+                                                          their input from them         apart from those four cells
+``spantik_cpr_1250_a1``          ``spantik_cpr_1250``     two new gates, placed and     placement, clock tree, ports,
+                                                          routed by an ECO round        pins, outline
+================================ ======================== ============================= ==============================
+
+Neither lane changes. ID keeps its value in both revisions, since software
+sees no difference outside the reset.
+
+The change to the RTL and the testbench is ``eco/axi_reset.patch``. make
+applies it to a copy of the frozen files for revision A1 and to revision
+B's copy for revision B1, and each level has its own synthesis, design
+description and sign-off configuration, so its sign-off proves the
+changed netlist against that revision's RTL. The testbench adds the test
+``axi_reset_valids`` and a check, in every test, that both valids are low
+at each axi_clk edge while ``axi_rst_n`` is low and at its release. Revision
+B1's configuration runs the new test in the run of revision B's two tests,
+which keeps it at twelve runs.
+
+The path from ``axi_rst_n`` to both ports takes the budget of an AXI output
+in place of the one-cycle bound of the reset inputs: the pin's input delay
+is 0 and the ports' output delay 940 ps, so a reset asserted at an axi_clk
+edge has both valids low 940 ps before the next edge. Hold is not checked,
+as on every path from the reset pins.
 
 Integration assumptions
 -----------------------

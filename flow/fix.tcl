@@ -1,7 +1,8 @@
 set results $env(RESULTS)
 set design $env(DESIGN)
+set start_results $env(FIX_START)
 source flow/$design.tcl
-read_db build/${design}_spare/6_final.odb
+read_db $start_results/6_final.odb
 source flow/setup.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
@@ -16,7 +17,7 @@ foreach {layer adjustment} $ROUTING_ADJUSTMENT {
 }
 
 source flow/eco_round.tcl
-source eco/revision_b_fix.tcl
+source $env(FIX_LIST)
 
 # Every instance, fillers included, with its master and place.
 proc placement {} {
@@ -165,6 +166,6 @@ check_supplies
 puts "antennas: [check_antennas -report_file $results/5_fix.antenna.rpt] violations"
 report_cell_share
 
-file copy -force build/${design}_spare/scan_chains.txt $results/scan_chains.txt
+file copy -force $start_results/scan_chains.txt $results/scan_chains.txt
 write_db $results/5_3_fill.odb
 write_def $results/5_3_fill.def

@@ -286,7 +286,8 @@ if {$grade ne "" || ([info exists env(KIT)] && $env(KIT) eq "update")} {
 # CELL AREA OF A GRADE
 # Standard-cell area of the grade's synthesized, placed and routed netlists
 # against the same stages of the base level, from the folders of DEF and
-# FROZEN_DEF.
+# FROZEN_DEF. A level made by ECO from a grade has no stages of its own
+# before routing, so STAGE_FOLDER names the grade's folder for those.
 proc cell_area {file} {
   global block
   if {![file readable $file]} {
@@ -322,7 +323,7 @@ proc cell_area {file} {
 }
 
 if {$grade ne ""} {
-  set folder [file dirname $def_file]
+  set folder [expr {[info exists env(STAGE_FOLDER)] ? $env(STAGE_FOLDER) : [file dirname $def_file]}]
   set base_folder [file dirname $env(FROZEN_DEF)]
   foreach {stage grade_file base_file} [list \
       synthesized $folder/synth.v $base_folder/synth.v \

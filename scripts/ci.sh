@@ -55,6 +55,28 @@ revision_b() {
 revision_b > "$out/revision_b_steps.log" 2>&1 &
 revision_b_pid=$!
 
+# AXI RESET MEND
+# Revisions A1 and B1 are patched copies, and their mended tops are read
+# with their lock, design and bench checks, beside the rest with four jobs.
+# Revision B1's copy is made from revision B's, which the step above makes.
+axi_reset_mend() {
+    failed=()
+    if step revision-a1 make revision-a1; then
+        step top-1250-a1-function signoff run signoff/spantik_cpr_1250_a1.toml -j 4 --only lock,design,bench --out "$out/top-1250-a1-function"
+    else
+        skip top-1250-a1-function revision-a1
+    fi
+    while kill -0 "$revision_b_pid" 2>/dev/null && [[ ! -e build/revision_b/done ]]; do sleep 5; done
+    if step revision-b1 make revision-b1; then
+        step top-b1-function signoff run signoff/spantik_cpr_b1.toml -j 4 --only lock,design,bench --out "$out/top-b1-function"
+    else
+        skip top-b1-function revision-b1
+    fi
+    ((${#failed[@]} == 0))
+}
+axi_reset_mend > "$out/axi_reset_mend_steps.log" 2>&1 &
+axi_reset_mend_pid=$!
+
 # FUNCTION
 step lane-function signoff run signoff/cpr_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/lane-function"
 step top-function signoff run signoff/spantik_cpr.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/top-function"
@@ -122,6 +144,12 @@ revision_b_status=$?
 cat "$out/revision_b_steps.log"
 if ((revision_b_status != 0)); then
     failed+=("revision-b-steps")
+fi
+wait "$axi_reset_mend_pid"
+axi_reset_mend_status=$?
+cat "$out/axi_reset_mend_steps.log"
+if ((axi_reset_mend_status != 0)); then
+    failed+=("axi-reset-mend-steps")
 fi
 
 if ((${#failed[@]})); then
