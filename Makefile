@@ -477,8 +477,8 @@ grade: $(foreach level,$(GRADE_LEVELS),$(level)-route $(level)-views $(level)-eq
 handoff: views eco grade revb mend
 
 # SIGN-OFF
-# Both levels, their ECOs, the 1250 MHz grade and revision B from a clean
-# tree, the released DEFs against their recorded sums, then the sign-off
+# Both levels, their ECOs, the 1250 MHz grade, revision B and the two tops
+# with the AXI reset mend from a clean tree, the released DEFs against their recorded sums, then the sign-off
 # command on each lane ahead of its top, since the top's levels check reads
 # the lane's run, and the project's own checks. Every step runs, and the
 # target fails at the end if any failed. With RECORD=1 the runs write their figures to
@@ -527,7 +527,8 @@ equiv: cpr_lane-equiv spantik_cpr-equiv
 # RELEASED LAYOUTS
 # Every released level rebuilds to the same routed DEF: the frozen, ECO and
 # grade levels with the SHA-256 sums of runs record 34, revision B's with
-# those of runs record 35. A missing DEF fails.
+# those of runs record 35, and the two mended tops with those of runs record
+# 36. A missing DEF fails.
 RELEASED_SUMS ?= runs/released_defs.sha256
 
 check-released:
@@ -565,7 +566,8 @@ drc-review:
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
   doc/images/spantik_cpr_$(GRADE)_routed.png doc/images/$(FIX_LEVEL)_routed.png \
-  doc/images/cpr_lane_spare_spares.png doc/images/$(FIX_LEVEL)_spares.png
+  doc/images/cpr_lane_spare_spares.png doc/images/$(FIX_LEVEL)_spares.png doc/images/$(B1_LEVEL)_spares.png \
+  doc/images/$(A1_LEVEL)_routed.png
 
 # Revision B's spare clusters over the macros, those that the fix takes in
 # red.
@@ -577,6 +579,12 @@ doc/images/$(FIX_LEVEL)_spares.png: build/$(FIX_LEVEL)/6_final.def build/$(FIX_L
   scripts/spare_map.py build/cpr_lane_spare/views/cpr_lane.lef
 	python3 scripts/spare_map.py --def $< --spares build/$(FIX_LEVEL)/spare_cells.txt --lef $(PLATFORM)/lef/fakeram7_256x32.lef \
 	  --lef build/cpr_lane_spare/views/cpr_lane.lef --taken eco/revision_b_fix.tcl --out $@
+
+# Revision B1's clusters, with the cells that revisions B and B1 take in red.
+doc/images/$(B1_LEVEL)_spares.png: build/$(B1_LEVEL)/6_final.def build/$(B1_LEVEL)/spare_cells.txt eco/revision_b_fix.tcl \
+  eco/axi_reset_b1.tcl scripts/spare_map.py build/cpr_lane_spare/views/cpr_lane.lef
+	python3 scripts/spare_map.py --def $< --spares build/$(B1_LEVEL)/spare_cells.txt --lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+	  --lef build/cpr_lane_spare/views/cpr_lane.lef --taken eco/revision_b_fix.tcl --taken eco/axi_reset_b1.tcl --out $@
 
 # The ECO trial of both levels, with our checks and the sign-off command.
 # The top's trial reads the lane's ECO, so the lane's sign-off runs first.

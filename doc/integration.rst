@@ -164,7 +164,8 @@ records and in the project README's table of targets and results.
 Revision B
 ----------
 
-Revision B is the 1.0625 GHz block for tape-out. Both levels of the
+Revision B, with the AXI reset mend as revision B1 (below), is the
+1.0625 GHz block for tape-out. Both levels of the
 kit-update ECO layout take spare cells, and the top then takes a flag for
 dropped cycles (STATUS bit 1, DROPPED) and a new ID, 0x53430002, on spare
 cells by rewiring alone. The Spantik-CPR interface, Registers, gives both
@@ -209,12 +210,36 @@ It is swapped in as follows:
 - Software tells the revisions apart by ID. It clears DROPPED by writing
   STATUS with data bit 1 and ``s_axi_wstrb[0]`` set.
 
-The 1250 MHz grade stays at revision A. Its ID reads 0x53430001, its
-STATUS has no DROPPED bit, it holds no spare cells, and its views stay as
-described in 1250 MHz grade.
+The 1250 MHz grade stays at revision A, with the AXI reset mend as
+revision A1. Its ID reads 0x53430001, its STATUS has no DROPPED bit, and it
+holds no spare cells.
 
 The measured timing, power and IR drop of revision B's levels are in the
 project README's revision B table.
+
+AXI reset mend
+--------------
+
+The tops for tape-out, revision B1 (``spantik_cpr_b1``) and the grade's
+revision A1 (``spantik_cpr_1250_a1``), hold ``s_axi_bvalid`` and
+``s_axi_rvalid`` low whenever ``axi_rst_n`` is low. Nothing else that a
+chip sees changes: ports, pins, pin order, outline, lanes, port budgets,
+registers and ID are those of revision B and of the grade. They are
+swapped in as follows:
+
+- Revision B1 replaces revision B's fixed top. It holds ``cpr_lane_spare``
+  and differs from the fixed top only in metal and via layers, M2 to M6 and
+  V1 to V5 in runs record 36 (``masks.txt`` in its hand-off). Its spare
+  list marks two more spares as taken.
+- Revision A1 replaces the grade's top and holds ``cpr_lane_1250``. It has
+  two more cells, so every layer can differ from the grade's top.
+- The path from ``axi_rst_n`` to the two valids is combinational. Its SDC
+  bounds it with the AXI output budget, so a reset asserted at an axi_clk
+  edge has both valids low 940 ps before the next edge.
+- ``make handoff`` writes their views to ``build/handoff/spantik_cpr_b1``
+  and ``build/handoff/spantik_cpr_1250_a1``, with the design's name in
+  every file name.
+- The scan chains are those of revision B and of the grade.
 
 Hand-off views
 --------------
@@ -222,7 +247,7 @@ Hand-off views
 We hand over the same set of views for the partition and the top, once for
 the frozen database, once for the ECO database under the updated kit, once
 for the 1250 MHz grade and once for revision B's spare levels. Revision B's
-fixed top has its own set. All but the frozen views are built on the
+fixed top and the two mended tops have their own sets. All but the frozen views are built on the
 updated kit.
 
 ============== =================================================

@@ -108,6 +108,38 @@ spantik_cpr_1250,setup_slack_ns,0.047635
 spantik_cpr_1250,synth_cells,18741
 spantik_cpr_1250,timed_endpoints,24981
 spantik_cpr_1250,wire_length_um,264843
+spantik_cpr_1250_a1,bench_port_latency_cycles,32
+spantik_cpr_1250_a1,bench_symbols_per_cycle,8
+spantik_cpr_1250_a1,bench_update_loop_cycles,35
+spantik_cpr_1250_a1,cell_area_um2,3815.72
+spantik_cpr_1250_a1,core_area_um2,30411.6
+spantik_cpr_1250_a1,die_area_um2,30411.6
+spantik_cpr_1250_a1,excepted_endpoints,20
+spantik_cpr_1250_a1,exceptions,6
+spantik_cpr_1250_a1,hold_slack_ns,0.007692
+spantik_cpr_1250_a1,max_delays_ns,2.4
+spantik_cpr_1250_a1,period_ns,0.8
+spantik_cpr_1250_a1,power_mw,96.0606
+spantik_cpr_1250_a1,setup_slack_ns,0.047635
+spantik_cpr_1250_a1,synth_cells,18830
+spantik_cpr_1250_a1,timed_endpoints,24981
+spantik_cpr_1250_a1,wire_length_um,264849
+spantik_cpr_b1,bench_port_latency_cycles,32
+spantik_cpr_b1,bench_symbols_per_cycle,8
+spantik_cpr_b1,bench_update_loop_cycles,35
+spantik_cpr_b1,cell_area_um2,3826.35
+spantik_cpr_b1,core_area_um2,30411.6
+spantik_cpr_b1,die_area_um2,30411.6
+spantik_cpr_b1,excepted_endpoints,20
+spantik_cpr_b1,exceptions,6
+spantik_cpr_b1,hold_slack_ns,0.00616
+spantik_cpr_b1,max_delays_ns,2.823
+spantik_cpr_b1,period_ns,0.941
+spantik_cpr_b1,power_mw,81.2078
+spantik_cpr_b1,setup_slack_ns,0.055062
+spantik_cpr_b1,synth_cells,17754
+spantik_cpr_b1,timed_endpoints,25145
+spantik_cpr_b1,wire_length_um,257911
 spantik_cpr_eco,bench_port_latency_cycles,32
 spantik_cpr_eco,bench_symbols_per_cycle,8
 spantik_cpr_eco,bench_update_loop_cycles,35

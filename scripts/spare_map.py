@@ -8,7 +8,7 @@ parser = argparse.ArgumentParser(description="Draws a level's spare clusters ove
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--spares", required=True, help="spare list: instance master x y orientation")
 parser.add_argument("--lef", action="append", default=[], help="LEF files that give the macros' sizes")
-parser.add_argument("--taken", help="a file whose spare_cNN_ROLE names are drawn as taken")
+parser.add_argument("--taken", action="append", default=[], help="a file whose spare_cNN_ROLE names are drawn as taken")
 parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
@@ -61,12 +61,13 @@ for line in open(arguments.spares).read().splitlines()[1:]:
 if not clusters:
     fail(f"{arguments.spares} lists no spare")
 taken = set()
-if arguments.taken:
+for taken_file in arguments.taken:
     # Tie nets (spare_cNN_high, spare_cNN_low) are no cells.
-    taken = set(re.findall(r"\bspare_c\d+_\w+", open(arguments.taken).read()))
-    taken = {name for name in taken if not re.search(r"_(high|low)$", name)}
-    if not taken:
-        fail(f"{arguments.taken} names no spare")
+    names = set(re.findall(r"\bspare_c\d+_\w+", open(taken_file).read()))
+    names = {name for name in names if not re.search(r"_(high|low)$", name)}
+    if not names:
+        fail(f"{taken_file} names no spare")
+    taken |= names
 
 # DRAWING
 # DEF y grows upward and the image's downward, so y is turned over.

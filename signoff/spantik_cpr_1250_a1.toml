@@ -10,12 +10,13 @@ gds = "build/spantik_cpr_1250_a1/6_final.gds"
 
 # GRADE'S TOP
 # The mend adds two AND gates to the grade's routed top, and the port buffers
-# of both response valids take their input from them. No other cell moves.
+# of both response valids take their input from them. No other cell moves,
+# and the placement and tree items count no added cell, so nothing is
+# excepted.
 [frozen]
 start = "build/spantik_cpr_1250/6_final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "outline"]
-reason = "the ECO adds the two gates of eco/axi_reset_a1.tcl beside the port buffers of the response valids, with every other cell locked in its place"
-except = ["a1_rvalid_gate", "a1_bvalid_gate"]
+reason = "the ECO adds the two gates of eco/axi_reset_a1.tcl beside the port buffers of the response valids, with every other cell locked in its place; added cells are no change to these items"
 
 # CLOCK-GATE BENCH
 [[extra_bench]]
