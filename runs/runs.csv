@@ -133,3 +133,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 35_revision_b,spantik_cpr_fix,release sign-off (clean build),55.1,0,6.1,0,0,3826.3,7e2f205
 35_revision_b,all,CI from a fresh clone (28.5 min beside the release run),not run,not run,not run,not run,not run,not recorded,7e2f205
 35_revision_b,all,CI from a fresh clone (18.0 min alone with eight jobs),not run,not run,not run,not run,not run,not recorded,be3a148
+36_axi_reset_mend,spantik_cpr_b1,metal-only fix (flow timing),44.5 (flow),0,5.8 (flow),0,0,3826.3,6dcc8c8
+36_axi_reset_mend,spantik_cpr_1250_a1,ECO of two gates (flow timing),39.5 (flow),0,7.7 (flow),0,0,3815.7,6dcc8c8
+36_axi_reset_mend,spantik_cpr_b1,sign-off with --record,55.1,0,6.2,0,0,3826.3,6dcc8c8
+36_axi_reset_mend,spantik_cpr_1250_a1,sign-off with --record (frozen except list failed),47.6,0,7.7,0,0,3815.7,6dcc8c8
+36_axi_reset_mend,all,CI from a fresh clone (25.9 min beside sign-off runs),not run,not run,not run,not run,not run,not recorded,6dcc8c8
+36_axi_reset_mend,all,release sign-off of eleven levels (clean build),see record,0,see record,0,0,not recorded,9f97362
+36_axi_reset_mend,all,CI from a fresh clone (27.3 min beside the release run),not run,not run,not run,not run,not run,not recorded,9f97362
