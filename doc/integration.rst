@@ -31,9 +31,10 @@ ports                                       pins  edge             clock
 ``scan_en``, ``scan_in``, ``scan_out``      55    south            both, 10 ns
 =========================================== ===== ================ ============
 
-Every data port is registered in the block next to its pin. A cycle with
-``eq_valid`` high that the block takes appears on the ``fec_`` ports 32 cycles
-later.
+Every data port is registered in the block next to its pin. In revisions
+A1 and B1, ``s_axi_bvalid`` and ``s_axi_rvalid`` are also gated by
+``axi_rst_n``. A cycle with ``eq_valid`` high that the block takes appears
+on the ``fec_`` ports 32 cycles later.
 
 Clocks
 ~~~~~~

@@ -7,7 +7,9 @@ The function behind them is in the Spantik-CPR specification. P is
 
 Revision B differs from revision A only in the ID and STATUS registers
 (Registers). The ports, their timing and the partition are the same in both.
-The 1250 MHz grade is revision A.
+The 1250 MHz grade is revision A. Revisions A1 and B1 have the registers of
+A and B. They differ from them only in ``s_axi_bvalid`` and ``s_axi_rvalid``
+while ``axi_rst_n`` is low (AXI4-Lite slave).
 
 Top ports
 ---------
@@ -49,7 +51,9 @@ scan_in             in    27                shift mode only
 scan_out            out   27                shift mode only
 =================== ===== ======== ======== =====================================
 
-Every data port is registered in the top. ``fec_`` outputs change only
+Every data port is registered in the top. In revisions A1 and B1,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are also gated by ``axi_rst_n``.
+``fec_`` outputs change only
 after the edge at which ``fec_valid`` is driven high, and hold their last
 values while ``fec_valid`` is low. A taken cycle at edge t appears on the
 ``fec_`` ports after edge t + 32.
@@ -121,8 +125,8 @@ aligned; bits [1:0] are ignored. It performs one transfer at a time.
   specification).
 - In revisions A1 and B1, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
   whenever ``axi_rst_n`` is low, at power-up too. In revisions A and B they
-  stay as they were until the AXI reset takes effect (see Resets in the
-  specification).
+  stay as they were until the AXI reset takes effect. Resets in the
+  specification give how the slave takes a waiting response until then.
 - The core performs an access at clk edge a + 3. Here a is the edge at which
   the slave accepts its last channel, or, for a read that waits for a write,
   the edge at which that write's response is raised.
@@ -161,14 +165,16 @@ offset   name            rev   type    reset      fields
 0x1C00   ROT_Y           A, B  RW                 256 words, rotation table of Y
 ======== =============== ===== ======= ========== ==================================================
 
-Unlisted bits read as 0. Tap registers read the active taps at any time (accumulator bits
-[23:12]): bits [11:0] hold the real part and [15:12] its sign, bits [27:16]
-the imaginary part and [31:28] its sign. A tap write takes bits [11:0] and
+Unlisted bits read as 0. Tap registers read the taps that the top sends to
+the partitions (pipeline edge 35) at any time: bits [11:0] hold the real
+part and [15:12] its sign, bits [27:16] the imaginary part and [31:28] its
+sign. A tap write takes bits [11:0] and
 [27:16]. The phase registers read
 the state at the time of the read. A tap write while STOPPED is high loads
 both accumulators of the tap, real and imaginary, with {tap, 12'b0}. A byte
 whose strobe is low takes the tap's present value. Table words read back
-exactly as written.
+exactly as written. TAKEN_COUNT and DROP_COUNT count a cycle that
+``eq_valid`` offers at edge t at edge t + 1.
 
 DROPPED in revision B
 ~~~~~~~~~~~~~~~~~~~~~

@@ -19,12 +19,13 @@ P = 2.
 
 A 1250 MHz grade of the same RTL, with the same pins and outline, runs the
 core clock at 800 ps and is built on the updated kit (Clocks, Sizes and
-margins). The grade stays at revision A.
+margins). The grade is revision A, and its top for tape-out is revision A1.
 
-Revision B is the tape-out version of the 1.0625 GHz block. It adds spare
-cells to the kit-update ECO databases of both levels and takes one register
-change, a sticky flag for dropped cycles, into the top by changing metal and
-vias alone (Revision B).
+Revision B adds spare cells to the kit-update ECO databases of both levels
+of the 1.0625 GHz block and takes one register change, a sticky flag for
+dropped cycles, into the top by changing metal and vias alone (Revision B).
+Its top for tape-out is revision B1. Revisions A1 and B1 take the AXI reset
+mend (AXI reset mend).
 
 The ports and registers are in the interface specification. This document
 gives the function, the pipeline, clocks and resets, scan, floorplan and power.
@@ -397,8 +398,11 @@ flight has finished, whichever is later.
 
 In revisions A1 and B1, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
 whenever ``axi_rst_n`` is low, from the moment it falls and at power-up
-(AXI reset mend). In revisions A and B they fall at A' + 2 with the rest of
-the handshake state.
+(AXI reset mend). Until A' + 2 the slave still takes a waiting response at
+an axi_clk edge at which ``s_axi_bready`` (or ``s_axi_rready``) is high,
+although its valid is low at the port, and the readys follow as if the
+response had been taken there. In revisions A and B the valids fall at
+A' + 2 with the rest of the handshake state.
 
 The minimum length of ``axi_rst_n`` low is 8 axi_clk cycles.
 
